@@ -1,0 +1,28 @@
+# Naas-STLB slice partition: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 124000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 1.5
+fakeram7_256x34 = 1.0
+fakeram_32x46 = 0.4
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.900
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
