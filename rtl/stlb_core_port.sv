@@ -1,0 +1,119 @@
+// Core port: a two-word request queue, the 10-slot response buffer and the
+// slot count that keeps every lookup in flight sure of a place to answer.
+// A slot is taken when the request leaves for the crossbar and freed when the
+// core takes the response, so a core that takes every answer at once can
+// stream one lookup per cycle with a registered req_ready.
+module stlb_core_port
+  import stlb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ports_open,
+
+  // core
+  input  logic req_valid,
+  output logic req_ready,
+  input  logic [REQ_W-1:0] req_data,
+  output logic rsp_valid,
+  input  logic rsp_ready,
+  output logic [RSP_W-1:0] rsp_data,
+
+  // request crossbar
+  output logic lookup_valid,
+  output logic [7:0] lookup_bank,
+  output logic [REQ_W-1:0] lookup_request,
+  input  logic lookup_taken,
+
+  // response crossbar
+  input  logic response_push,
+  input  logic [RSP_W-1:0] response_data,
+  input  logic response_mark,
+  input  logic mark_all,
+  output logic response_held,
+  output logic response_marked
+);
+
+  localparam int SLOTS = 10;
+
+  logic [2:0] request_bank;
+  logic [7:0] request_bank_select;
+  logic request_push;
+  logic queue_valid;
+  logic [1:0] queue_occupancy_next;
+  logic [3:0] slots_used;
+  logic [3:0] slots_used_next;
+  logic slot_free;
+  logic response_taken;
+
+  // request queue
+  assign request_push = req_valid && req_ready;
+
+  stlb_hash u_hash (
+    .vpn(req_data[VPN_W-1:0]),
+    .bank(request_bank)
+  );
+
+  // the sub-bank travels one-hot, to keep a decoder off the arbitration path
+  assign request_bank_select = 8'(1) << request_bank;
+
+  stlb_fifo #(
+    .WIDTH(8 + REQ_W),
+    .DEPTH(2)
+  ) u_request_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(request_push),
+    .push_data({request_bank_select, req_data}),
+    .pop(lookup_taken),
+    .head_valid(queue_valid),
+    .head_data({lookup_bank, lookup_request}),
+    .occupancy_next(queue_occupancy_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= ports_open && (queue_occupancy_next < 2'd2);
+    end
+  end
+
+  // response slots
+  assign response_taken = rsp_valid && rsp_ready;
+  assign slots_used_next = slots_used + 4'(lookup_taken) - 4'(response_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_used <= '0;
+      slot_free <= 1'b0;
+    end else begin
+      slots_used <= slots_used_next;
+      slot_free <= slots_used_next < 4'(SLOTS);
+    end
+  end
+
+  assign lookup_valid = queue_valid && slot_free;
+
+  // response buffer
+  stlb_marked_fifo #(
+    .WIDTH(RSP_W),
+    .DEPTH(SLOTS)
+  ) u_response_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(response_push),
+    .push_data(response_data),
+    .push_mark(response_mark),
+    .pop(rsp_ready),
+    .mark_all(mark_all),
+    .head_valid(rsp_valid),
+    .head_data(rsp_data),
+    .head_mark(),
+    .marked(response_marked)
+  );
+
+  assign response_held = rsp_valid;
+
+  slot_bound : assert property (@(posedge clk) disable iff (!rst_n) slots_used <= 4'(SLOTS));
+
+endmodule

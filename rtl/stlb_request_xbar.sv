@@ -1,0 +1,103 @@
+// Request crossbar: eight cores to eight sub-banks. Each sub-bank has its own
+// round-robin arbiter and an output register that holds a lookup until the
+// slice takes it; a lookup is sent only with one of the sub-bank's 16 credits,
+// which come back when its response leaves the top's response queue.
+module stlb_request_xbar
+  import stlb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // core ports
+  input  logic [7:0] core_valid,
+  input  logic [7:0][7:0] core_bank,
+  input  logic [7:0][REQ_W-1:0] core_request,
+  output logic [7:0] core_taken,
+
+  // credits back from the response queues
+  input  logic [7:0] credit_return,
+
+  // sub-banks, index {slice, sub-bank}
+  output logic [7:0] lookup_valid,
+  input  logic [7:0] lookup_ready,
+  output logic [7:0][LOOKUP_W-1:0] lookup_data
+);
+
+  localparam int CREDITS = 16;
+
+  logic [7:0][7:0] grant;
+  logic [7:0] load;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [7:0] request;
+    logic can_load;
+    logic [4:0] credits;
+    logic [4:0] credits_next;
+    logic credit_available;
+    logic [LOOKUP_W-1:0] selected;
+
+    assign can_load = !lookup_valid[bank] || lookup_ready[bank];
+
+    for (genvar core = 0; core < 8; core++) begin : g_request
+      assign request[core] = core_valid[core] && core_bank[core][bank];
+    end
+
+    stlb_round_robin #(
+      .N(8)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(request & {8{can_load && credit_available}}),
+      .advance(1'b1),
+      .grant(grant[bank])
+    );
+
+    assign load[bank] = grant[bank] != '0;
+
+    // selected lookup
+    always_comb begin
+      selected = '0;
+      for (int core = 0; core < 8; core++) begin
+        selected = selected | ({LOOKUP_W{grant[bank][core]}} & {3'(core), core_request[core]});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lookup_valid[bank] <= 1'b0;
+      end else if (can_load) begin
+        lookup_valid[bank] <= load[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load[bank]) begin
+        lookup_data[bank] <= selected;
+      end
+    end
+
+    // credits
+    assign credits_next = credits - 5'(load[bank]) + 5'(credit_return[bank]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits <= 5'(CREDITS);
+        credit_available <= 1'b1;
+      end else begin
+        credits <= credits_next;
+        credit_available <= credits_next != '0;
+      end
+    end
+
+    credit_bound : assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(CREDITS));
+  end
+
+  // grants seen by each core
+  always_comb begin
+    core_taken = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      core_taken = core_taken | grant[bank];
+    end
+  end
+
+endmodule
