@@ -308,13 +308,33 @@ def main():
         for net, terminals in placed["nets"].items():
             for terminal in terminals:
                 by_terminal[terminal] = net
+
+        def reaches(net, target):
+            # through repair buffers, inverters and the top's scan stages (D to Q or QN)
+            frontier, visited = [net], set()
+            while frontier:
+                current = frontier.pop()
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
+                for instance, pin in placed["nets"][current]:
+                    if (instance, pin) == target:
+                        return True
+                    master = placed["components"].get(instance, {}).get("master", "")
+                    if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                        frontier.append(by_terminal.get((instance, "Y")))
+                    elif pin == "D" and "u_scan_stage" in instance:
+                        frontier.append(by_terminal.get((instance, "QN"), by_terminal.get((instance, "Q"))))
+            return False
+
         wrong = []
         for index, instance in enumerate(targets["slice_scan"]["instances"]):
             for chain in range(targets["slice_scan"]["chains"]):
                 bit = 8 * index + chain
-                for port, pin in ((f"scan_in[{bit}]", f"scan_in[{chain}]"), (f"scan_out[{bit}]", f"scan_out[{chain}]")):
-                    if by_terminal.get(("PIN", port)) is None or by_terminal.get(("PIN", port)) != by_terminal.get((instance, pin)):
-                        wrong.append(f"{port}-{instance}/{pin}")
+                if not reaches(by_terminal.get(("PIN", f"scan_in[{bit}]")), (instance, f"scan_in[{chain}]")):
+                    wrong.append(f"scan_in[{bit}]-{instance}")
+                if not reaches(by_terminal.get((instance, f"scan_out[{chain}]")), ("PIN", f"scan_out[{bit}]")):
+                    wrong.append(f"{instance}-scan_out[{bit}]")
         report.check(not wrong, f"slice chains on scan_in/scan_out bits 8k to 8k+7 ({len(wrong)} wrong: {wrong[:3]})")
 
     # routing layers of the flow settings

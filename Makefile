@@ -1,0 +1,142 @@
+# Naas-STLB implementation flow: make slice, make top, or make LEVEL-STAGE
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+IMAGE_TOOL ?= openroad
+STAMP := $(PYTHON) flow/stamp.py
+
+include tools/tools.mk
+include flow/slice/slice.mk
+include $(wildcard flow/top/top.mk)
+
+LEVELS := slice $(if $(top_DESIGN),top)
+STAGES := 2_floorplan 3_place
+LAST_STAGE := 3_place
+
+.PHONY: all $(LEVELS) FORCE
+all: $(LEVELS)
+
+# Stage script: the level's own if it has one, else the shared one
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+
+# Files a layout stage reads besides the previous database
+stage_inputs = $(call stage_script,$(1),$(2)) \
+  $(wildcard flow/common/$(2)*.tcl flow/$(1)/$(2)*.tcl flow/common/$(2)*.py flow/$(1)/$(2)*.py) \
+  flow/common/setup.tcl $($(1)_SDC) $($(1)_SDC_MODES) $($(1)_MACRO_LEFS) $($(1)_$(2)_INPUTS)
+
+# Environment of every run of a level
+level_env = LEVEL=$(1) DESIGN=$($(1)_DESIGN) BUILD_DIR=build/$($(1)_DESIGN) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$($(1)_SDC) THREADS=4 TOP_ROUTING_LAYER=$($(1)_TOP_ROUTING_LAYER) \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
+  MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)"
+
+# Previous stage's output
+previous_2_floorplan := 1_synth.v
+previous_3_place := 2_floorplan.odb
+
+define layout_stage
+build/$($(1)_DESIGN)/$(2).stamp: build/$($(1)_DESIGN)/$(previous_$(2)) $($(1)_MACRO_LEFS) FORCE
+	@$$(STAMP) $$@ build/$($(1)_DESIGN)/$(previous_$(2)) $$(call stage_inputs,$(1),$(2)) --set 'PNR=$$(PNR_RUN)'
+
+build/$($(1)_DESIGN)/$(2).odb: build/$($(1)_DESIGN)/$(2).stamp
+	@mkdir -p build/$($(1)_DESIGN)/logs build/$($(1)_DESIGN)/reports
+	@echo "$(1) $(2): $$(call stage_script,$(1),$(2))"
+	@$$(call level_env,$(1)) STAGE=$(2) $$(PNR_RUN) $$(call stage_script,$(1),$(2)) \
+	  > build/$($(1)_DESIGN)/logs/$(2).log 2>&1 || { tail -40 build/$($(1)_DESIGN)/logs/$(2).log; exit 1; }
+
+.PHONY: $(1)-$(word 2,$(subst _, ,$(2)))
+$(1)-$(word 2,$(subst _, ,$(2))): build/$($(1)_DESIGN)/$(2).odb
+endef
+
+define level_rules
+build/$($(1)_DESIGN)/1_synth.stamp: $($(1)_MACRO_LIBS_SLOW) FORCE
+	@$$(STAMP) $$@ tools/synth.tcl $($(1)_RTL) $($(1)_SDC) $($(1)_SDC_MODES) $($(1)_MACRO_LIBS_SLOW) \
+	  $($(1)_1_synth_INPUTS) --set 'RTL=$($(1)_RTL)' --set 'BLACKBOXES=$($(1)_BLACKBOXES)' --set 'SYNTH=$$(SYNTH_RUN)'
+
+build/$($(1)_DESIGN)/1_synth.v: build/$($(1)_DESIGN)/1_synth.stamp
+	@mkdir -p build/$($(1)_DESIGN)/logs build/$($(1)_DESIGN)/reports
+	@echo "$(1) 1_synth: tools/synth.tcl"
+	@$$(call level_env,$(1)) RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" $$(SYNTH_RUN) \
+	  > build/$($(1)_DESIGN)/logs/1_synth.log 2>&1 || { tail -40 build/$($(1)_DESIGN)/logs/1_synth.log; exit 1; }
+
+.PHONY: $(1)-synth $(1)-image clean-$(1)
+$(1)-synth: build/$($(1)_DESIGN)/1_synth.v
+
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(1),$(stage))))
+
+$(1): $(1)-$(word 2,$(subst _, ,$(LAST_STAGE)))
+
+# Picture of the last stage, drawn from its DEF by the open tool
+build/$($(1)_DESIGN)/$(LAST_STAGE).png: build/$($(1)_DESIGN)/$(LAST_STAGE).odb flow/common/image.tcl
+	@$$(call level_env,$(1)) STAGE=$(LAST_STAGE) QT_QPA_PLATFORM=offscreen $$(IMAGE_TOOL) -no_splash -exit flow/common/image.tcl \
+	  > build/$($(1)_DESIGN)/logs/image.log 2>&1 || { tail -20 build/$($(1)_DESIGN)/logs/image.log; exit 1; }
+
+$(1)-image: build/$($(1)_DESIGN)/$(LAST_STAGE).png
+
+clean-$(1):
+	rm -rf build/$($(1)_DESIGN)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Hand-off views of the placed slice, one session per corner
+SLICE_VIEW_FILES := build/stlb_slice/views/stlb_slice.lef \
+  $(foreach corner,slow fast typical,build/stlb_slice/views/stlb_slice_$(corner).lib)
+.PHONY: slice-views
+slice-views: $(SLICE_VIEW_FILES)
+
+build/stlb_slice/views.stamp: build/stlb_slice/$(LAST_STAGE).odb FORCE
+	@$(STAMP) $@ build/stlb_slice/$(LAST_STAGE).odb flow/common/setup.tcl flow/common/abstract.tcl \
+	  flow/common/timing_view.tcl $(slice_SDC) $(slice_SDC_MODES) --set 'PNR=$(PNR_RUN)'
+
+build/stlb_slice/views/stlb_slice.lef: build/stlb_slice/views.stamp
+	@mkdir -p $(@D)
+	@echo "slice views: abstract"
+	@$(call level_env,slice) STAGE=$(LAST_STAGE) $(PNR_RUN) flow/common/abstract.tcl \
+	  > build/stlb_slice/logs/abstract.log 2>&1 || { tail -20 build/stlb_slice/logs/abstract.log; exit 1; }
+
+build/stlb_slice/views/stlb_slice_%.lib: build/stlb_slice/views.stamp
+	@mkdir -p $(@D)
+	@echo "slice views: $* timing"
+	@$(call level_env,slice) STAGE=$(LAST_STAGE) VIEW_CORNER=$* $(PNR_RUN) flow/common/timing_view.tcl \
+	  > build/stlb_slice/logs/view_$*.log 2>&1 || { tail -20 build/stlb_slice/logs/view_$*.log; exit 1; }
+
+FORCE:
+
+# Continuous integration: function, the flow as far as it goes, and the checks on its results
+SIGNOFF ?= signoff
+CI_LEVELS := slice top
+.PHONY: ci ci-function ci-flow ci-checks ci-model-tests $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level))
+
+ci: ci-model-tests ci-function ci-flow ci-checks
+
+ci-model-tests:
+	$(PYTHON) -m unittest discover -s tests
+
+ci-function:
+	$(SIGNOFF) run signoff/stlb_slice.toml --only lock,design,bench --out build/ci/slice_function
+	$(SIGNOFF) run signoff/stlb_top.toml --only lock,design,bench --out build/ci/top_function
+
+ci-flow: slice slice-views top
+
+ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level))
+
+$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow
+	$(SIGNOFF) run signoff/stlb_$*.toml --early build/stlb_$*/$(LAST_STAGE).def --out build/ci/$*_early
+
+# The floorplan check must pass on the placed design and fail on a copy with one macro turned
+$(addprefix ci-floorplan-,$(CI_LEVELS)): ci-floorplan-%: ci-flow
+	$(PYTHON) flow/check_floorplan.py $* build/stlb_$*/$(LAST_STAGE).def --start build/stlb_$*/2_floorplan.def
+	@mkdir -p build/ci
+	sed -E '0,/fakeram[0-9_x]+ \+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \) (N|FN)/s//&_TURNED/' \
+	  build/stlb_$*/$(LAST_STAGE).def | sed -E 's/ (N|FN)_TURNED ;/ S ;/' > build/ci/$*_turned.def
+	! $(PYTHON) flow/check_floorplan.py $* build/ci/$*_turned.def --start build/stlb_$*/2_floorplan.def > build/ci/$*_turned.log
+	grep -q "^MISS .*orientation S" build/ci/$*_turned.log
+
+$(addprefix ci-equivalence-,$(CI_LEVELS)): ci-equivalence-%: ci-flow
+	$(PYTHON) tools/equivalence.py $* build/stlb_$*/$(LAST_STAGE).v

@@ -1,0 +1,14 @@
+# stlb_slice scan shift mode (ps, fF)
+
+create_clock -name clk -period 10000 [get_ports clk]
+
+set input_delay 4000
+set output_delay 4000
+
+# Shift mode: every scan flop takes its scan input, and scan_en holds the
+# inferred clock gates open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: test_mode is high, as at the top in this mode.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/stlb_slice.sdc

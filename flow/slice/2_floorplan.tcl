@@ -1,0 +1,99 @@
+# stlb_slice floorplan: outline, SRAM columns, pins, power grid, taps and scan flops
+
+source flow/common/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design $design
+
+# Outline
+# The width is a multiple of 0.432 um (M5 pitch and site) and the height of
+# 0.54 um (two rows), so that the mirrored copies at the top keep their pins on
+# track and their rails in polarity.
+set die_width 202.176
+set die_height 124.2
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+prepare_stage
+
+# SRAM columns
+# Each sub-bank stands in four columns along its outer edge, two macros high:
+# data ways outside, tag ways next to the logic, ways 0 and 2 in the lower
+# row. Sub-bank 0 is mirrored, so that the pins (left edge, M4) of both
+# sub-banks face the middle, and each column has a 5 um pin channel on its pin
+# side. Rows sit on multiples of 0.048 um, which puts the macro pins on M4
+# tracks.
+set lower_row 38.016
+set upper_row 81.12
+set columns {
+  {data 2 3  1.080  192.166}
+  {data 0 1 15.010  178.236}
+  {tag  2 3 28.940  156.516}
+  {tag  0 1 50.660  134.796}
+}
+foreach column $columns {
+  lassign $column kind lower upper west_x east_x
+  foreach bank {0 1} x [list $west_x $east_x] orientation {MY R0} {
+    foreach way [list $lower $upper] y [list $lower_row $upper_row] {
+      set macro [get_cells "g_subbank\\\[$bank\\\].u_subbank.g_way\\\[$way\\\].u_${kind}_ram.u_macro"]
+      place_macro -macro_name [get_full_name $macro] -location [list $x $y] -orientation $orientation
+    }
+  }
+}
+
+# The large-page data macro sits between the sub-banks, pins toward sub-bank 0,
+# which reads it.
+set large_ram [get_full_name [get_cells u_large_page_array.u_large_ram.u_macro]]
+place_macro -macro_name $large_ram -location {75.6 40.512} -orientation R0
+
+# Rows, end caps and taps
+# Row pieces under 5 um go: they are what the halo leaves in the pin channels
+# between SRAM columns, which stay for routing, and they would get no tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.16 -halo_width_y 2.16 -row_min_width 5.0
+
+# Power grid
+# M1 and M2 rails, M5 straps over the whole slice, and M6 straps that are the
+# slice's supply pins. Over the SRAMs the M5 straps stand at 2.16 um, so that
+# the macros' M4 supply bars get enough vias: at 5.4 um the narrow macros
+# (the large-page one most) dropped over 1% at their own current.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name slice -pins M6
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+define_pdn_grid -name sram -macro -cells {fakeram.*} -halo 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+pdngen
+
+# Pins
+# Every signal pin leaves on M5 along the south edge, which faces the top's
+# band, at every third track. The shared ports (walks, maintenance, reports,
+# reset and test) sit toward the sequencer in zone A, the lookup and response
+# ports toward the crossbars in zone B, and the clock in the middle of the edge.
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] {get_name $port}
+}
+place_pin -pin_name clk -layer M5 -location {101.088 0} -force_to_die_boundary
+set_io_pin_constraint -region bottom:10.0-48.74 -pin_names \
+  [port_names {walk_* maint_* report_* inject_mask* event_* init_done rst_n scan_en test_mode scan_in* scan_out*}]
+set_io_pin_constraint -region bottom:154.976-192.176 -pin_names [port_names {lookup_* response_*}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks \
+  -exclude top:* -exclude left:* -exclude right:*
+
+# Scan flops and clock gate test enables
+source flow/common/2_floorplan_scan.tcl
+
+save_stage 2_floorplan
+report_design_area > $reports/2_floorplan_area.rpt
