@@ -20,6 +20,8 @@ MACRO_LIBS = ["fakeram_256x64", "fakeram7_256x34", "fakeram_32x46"]
 CELL_LIBS = ["AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz",
              "SEQ_{vt}_SS_nldm_220123.lib", "SIMPLE_{vt}_SS_nldm_211120.lib.gz"]
 BOXES = {"top": ["stlb_slice"], "slice": []}
+# both designs start from a reset of the specification's minimum length
+RESETS = {"top": "reset: {rst_n: 0, s_axi_aresetn: 0}", "slice": "reset: {rst_n: 0}"}
 
 
 def quoted(items):
@@ -74,6 +76,8 @@ def main():
         "coarse_cells: true",
         "clock: ['clk']",
         "constants: {scan_en: 0, test_mode: 0}",
+        RESETS[level],
+        "reset_cycles: 4",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
         "budget_wall_s: 1500",
