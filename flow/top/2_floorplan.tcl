@@ -1,0 +1,233 @@
+# stlb_top floorplan: outline, slices, reverse-index row, pins, power grid, taps and scan flops
+
+source flow/common/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design $design
+
+# Outline
+# Two slices north and two south of the band, a plain channel between west
+# and east, and a margin at every die edge. Slice widths are multiples of
+# 0.432 um, so the mirrored east slices stay on the M5 tracks.
+set slice_master [[ord::get_db] findMaster stlb_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set margin 2.16
+set channel 10.392
+set band 82.08
+set die_width [expr {2 * ($margin + $slice_width) + $channel}]
+set die_height [expr {2 * ($margin + $slice_height) + $band}]
+# The core is rounded up to whole sites, or the east slices would stand
+# just outside it.
+set core_east [expr {$margin + ceil(($die_width - 2 * $margin) / 0.054) * 0.054}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin $core_east [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+prepare_stage
+
+# Slices
+# Each pin edge (south in the master) faces the band. The east slices stand
+# flush with the east margin, which puts their mirrored pins on track.
+set west_x $margin
+set east_x [expr {$die_width - $margin - $slice_width}]
+set south_y $margin
+set north_y [expr {$die_height - $margin - $slice_height}]
+set band_bottom [expr {$south_y + $slice_height}]
+set band_top $north_y
+place_macro -macro_name u_slice0 -location [list $west_x $north_y] -orientation R0 -exact
+place_macro -macro_name u_slice1 -location [list $east_x $north_y] -orientation MY -exact
+place_macro -macro_name u_slice2 -location [list $west_x $south_y] -orientation MX -exact
+place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation R180 -exact
+
+# Reverse-index row
+# The sixteen ways stand west to east in the middle of the band, in pairs that
+# face each other across a pin channel, because each memory has all its pins
+# on its left edge. The row starts next to the sequencer at the west end.
+set ram_master [[ord::get_db] findMaster fakeram7_256x34]
+set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
+set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
+set row_start 12.96
+set pin_channel 7.0
+set pair_gap 1.08
+set ram_y [expr {$band_bottom + ($band_top - $band_bottom - $ram_height) / 2}]
+set x $row_start
+for {set way 0} {$way < 16} {incr way} {
+  set ram [get_full_name [get_cells "u_reverse_index.g_way\\\[$way\\\].u_ram.u_macro"]]
+  if {$way % 2 == 0} {
+    place_macro -macro_name $ram -location [list $x $ram_y] -orientation MY -exact
+    set x [expr {$x + $ram_width + $pin_channel}]
+  } else {
+    place_macro -macro_name $ram -location [list $x $ram_y] -orientation R0 -exact
+    set x [expr {$x + $ram_width + $pair_gap}]
+  }
+}
+set row_end [expr {$x - $pair_gap}]
+puts [format "floorplan: die %.3f x %.3f, band %.2f to %.2f, reverse-index row %.2f to %.2f" \
+  $die_width $die_height $band_bottom $band_top $row_start $row_end]
+
+# Rows, end caps and taps
+# Cells go in the band alone. Rows under the slices and in the channel between
+# them are removed, so the channel carries wires only.
+foreach row [[ord::get_db_block] getRows] {
+  set y [ord::dbu_to_microns [[$row getBBox] yMin]]
+  if {$y < $band_bottom || $y >= $band_top} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 2.16
+
+# Power grid
+# M1 and M2 rails with M5 and M6 straps in the band, M7 straps over the whole
+# die that land on the slices' M6 strap pins, and an M8 and M9 mesh on top,
+# whose M9 straps are the supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 5.4
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default cut pitch of the M6-M7 and M8-M9 vias breaks the kit's via
+# spacing rules, so both get a wider one.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name slices -macro -cells {stlb_slice}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name sram -macro -cells {fakeram7_256x34} -halo 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+pdngen
+
+# Pins
+# Each interface has its own stretch of an edge, filled at a fixed pitch on
+# the layer's tracks. Positions under an M7 supply strap are skipped.
+proc port_names {args} {
+  set names {}
+  foreach pattern $args {
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+  }
+  return $names
+}
+
+proc place_pin_row {ports edge layer start pitch {keep_out {}}} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge in {north south}} {
+    lassign [$grid getGridPatternX 0] origin - step
+  } else {
+    lassign [$grid getGridPatternY 0] origin - step
+  }
+  set origin [ord::dbu_to_microns $origin]
+  set step [ord::dbu_to_microns $step]
+  set die [[ord::get_db_block] getDieArea]
+  set position $start
+  foreach port $ports {
+    while 1 {
+      set track [expr {$origin + round(($position - $origin) / $step) * $step}]
+      set free 1
+      foreach range $keep_out {
+        if {$track > [lindex $range 0] && $track < [lindex $range 1]} {
+          set free 0
+        }
+      }
+      if {$free} break
+      set position [expr {$position + $pitch}]
+    }
+    switch $edge {
+      north {set location [list $track [ord::dbu_to_microns [$die yMax]]]}
+      south {set location [list $track 0]}
+      west {set location [list 0 $track]}
+      east {set location [list [ord::dbu_to_microns [$die xMax]] $track]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+set strap_keep_out {}
+for {set strap $m7_offset} {$strap < $die_width} {set strap [expr {$strap + $m7_pitch / 2}]} {
+  lappend strap_keep_out [list [expr {$strap - $m7_width / 2 - 0.1}] [expr {$strap + $m7_width / 2 + 0.1}]]
+}
+
+# Core ports on M7, 0 to 3 north and 4 to 7 south, all east of the
+# reverse-index row so that their wires come down over the east slices
+foreach north_core {0 1 2 3} start {240.0 285.0 330.0 375.0} {
+  foreach core [list $north_core [expr {$north_core + 4}]] edge {north south} {
+    set ports [port_names core${core}_req_valid core${core}_req_ready core${core}_req_data* \
+                 core${core}_rsp_valid core${core}_rsp_ready core${core}_rsp_data*]
+    place_pin_row $ports $edge M7 $start 0.128 $strap_keep_out
+  }
+}
+
+# West edge, inside the band: reset and scan, shootdown, clock, walker.
+# Scan pairs run south to north as the chains they serve: south slices,
+# top, north slices.
+proc scan_pairs {first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names scan_in\[$bit\] scan_out\[$bit\]
+  }
+  return $names
+}
+set test_ports [concat [scan_pairs 16 31] rst_n test_mode scan_en [scan_pairs 32 39] [scan_pairs 0 15]]
+place_pin_row $test_ports west M4 130.0 0.192
+place_pin_row [port_names sd_req_valid sd_req_ready sd_req_data* sd_ack_valid sd_ack_ready sd_ack_data*] \
+  west M4 150.0 0.192
+place_pin_row clk west M4 [expr {($band_bottom + $band_top) / 2}] 0.192
+place_pin_row [port_names walk_req_valid walk_req_ready walk_req_data* walk_fill_valid walk_fill_ready walk_fill_data*] \
+  west M4 170.0 0.192
+
+# East edge, inside the band: AXI4-Lite slave and the clock phase
+place_pin_row [port_names axi_clk_phase s_axi_aresetn s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*] \
+  east M4 156.4 0.192
+
+# Scan flops and clock gate test enables
+source flow/common/2_floorplan_scan.tcl
+
+# Core port guides
+# Each core port is held in a strip along the band edge below its pins, so
+# that its registers stand under the pin group and the 360 and 400 ps budgets
+# leave room for the 126 um run over the east slice. The strips leave the
+# middle of the band to the crossbars, because the placer keeps every other
+# cell out of them. They follow the scan swap, which makes the flops anew.
+set guide_width 45.0
+set guide_depth 20.0
+foreach north_core {0 1 2 3} start {240.0 285.0 330.0 375.0} {
+  set x0 [expr {max($row_end + 1.0, $start + 8.0 - $guide_width / 2)}]
+  set x1 [expr {min($core_east, $start + 8.0 + $guide_width / 2)}]
+  foreach core [list $north_core [expr {$north_core + 4}]] \
+      y0 [list [expr {$band_top - $guide_depth}] $band_bottom] \
+      y1 [list $band_top [expr {$band_bottom + $guide_depth}]] {
+    set region [odb::dbRegion_create [ord::get_db_block] core_port$core]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set members 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "u_core_port$core.*" [$inst getName]]} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    puts "floorplan: core_port$core guide [format %.1f $x0]-[format %.1f $x1] x [format %.1f $y0]-[format %.1f $y1], $members cells"
+  }
+}
+
+save_stage 2_floorplan
+report_design_area > $reports/2_floorplan_area.rpt

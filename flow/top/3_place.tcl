@@ -1,0 +1,97 @@
+# stlb_top placement: scan stitching, timing-driven placement and repair
+
+source flow/common/setup.tcl
+load_stage 2_floorplan
+
+# A quick first placement gives the flops' places for the scan order
+global_placement -density 0.6 -skip_routability
+source flow/top/3_place_scan.tcl
+
+# Timed placement of the stitched netlist
+global_placement -incremental -timing_driven -routability_driven -density 0.6
+
+# Port buffers, repair and legalization
+# Every switching port gets a buffer of its own, which sign-off asks for.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+global_connect
+
+save_stage 3_place
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 30 -format full_clock_expanded > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/3_place_hold.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/3_place_endpoints.rpt
+
+source flow/common/3_place_cells.tcl
+
+set summary [open $reports/3_place_summary.rpt w]
+puts $summary "cells $cells"
+dict for {flavour count} $flavours {
+  puts $summary [format "cells_%sVT %d %.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+puts $summary "setup_worst_slack_ps [format %.1f [worst_slack -max]]"
+puts $summary "setup_tns_ps [format %.1f [total_negative_slack -max]]"
+puts $summary "hold_worst_slack_ps [format %.1f [worst_slack -min]]"
+
+# Standard-cell utilization of the band rows, taps included
+set cell_area 0
+set row_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+puts $summary [format "band_cell_area_um2 %.0f" [expr {$cell_area / 1e6}]]
+puts $summary [format "band_row_area_um2 %.0f" [expr {$row_area / 1e6}]]
+puts $summary [format "band_utilization_pct %.1f" [expr {100 * $cell_area / $row_area}]]
+
+# Congestion and timing on global routes, after the database is saved
+file delete $reports/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
+write_guides $build/3_place.guide
+estimate_parasitics -global_routing
+puts $summary "routed_setup_worst_slack_ps [format %.1f [worst_slack -max]]"
+puts $summary "routed_setup_tns_ps [format %.1f [total_negative_slack -max]]"
+# The router writes the congestion report only when some cell is congested.
+set congested 0
+if {[file exists $reports/3_place_congestion.rpt]} {
+  set congestion [open $reports/3_place_congestion.rpt]
+  set congested [regexp -all -line {^violation type} [read $congestion]]
+  close $congestion
+}
+puts $summary "congested_gcells $congested"
+close $summary
+report_design_area >> $reports/3_place_summary.rpt
+
+# Wires across the band
+# Over the reverse-index row only M6 runs east-west, and M2 and M4 only in the
+# strips north and south of it. The guides give the wires that cross the band
+# in the row, at its east end, just east of it and in the crossbar region.
+set row_end 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x34"} {
+    set row_end [expr {max($row_end, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+  }
+}
+set band_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
+set band_top 0
+foreach row [[ord::get_db_block] getRows] {
+  set band_bottom [expr {min($band_bottom, [ord::dbu_to_microns [[$row getBBox] yMin]])}]
+  set band_top [expr {max($band_top, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
+}
+set cuts [list [expr {$row_end / 2}] [expr {$row_end - 1.0}] [expr {$row_end + 3.0}] 300.0 380.0]
+exec python3 flow/top/band_cuts.py $build/3_place.guide $build/3_place.def $band_bottom $band_top {*}$cuts \
+  > $reports/3_place_band_cuts.rpt

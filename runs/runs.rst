@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run of the flow that decided something, and its record is the
+``.rst`` file named in the first column. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and the 25 ps setup and 8 ps hold uncertainty,
+on ideal clocks until the clock tree is built. Hold is read at the fast
+corner before any hold repair. Routing shows the global route of the placed
+design: up to run 03 the peak demand of its most crowded cell against what
+detailed routing fills with ease, from run 04 the number of congested cells in
+the congestion report. Area is that of cells and macros, and utilization is
+that area over the core. No run reached detailed routing, so there is no DRC
+count yet.
+
+================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
+Run               Level   Stage     WNS (ps)  TNS (ps)  Hold      Routing      DRC     Cells   Area (um2)  Util.
+================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
+slice_place_01a   slice   3_place   +25.1     0         -10.6     peak 112%    n/a     n/a     16,899      66%
+slice_place_01    slice   3_place   +21.7     0         -7.3      peak 113%    n/a     49,341  16,669      68%
+slice_place_02    slice   3_place   +27.4     0         -10.7     peak 109%    n/a     49,216  16,701      68%
+slice_place_03    slice   3_place   +20.5     0         -10.8     peak 109%    n/a     49,560  16,727      69%
+slice_place_04    slice   3_place   +20.8     0         -9.6      0 congested  n/a     49,844  16,733      69%
+slice_place_05    slice   3_place   +22.6     0         -10.2     0 congested  n/a     50,600  16,886      69%
+slice_place_06    slice   3_place   +15.9     0         -10.4     0 congested  n/a     50,633  16,889      69%
+slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n/a     50,959  16,911      69%
+top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a     n/a     116,443     85%
+top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a     n/a     116,554     85%
+top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a     n/a     118,264     86%
+top_place_03a     top     3_place   -267.8    -30,458   -9.9      peak 119%    n/a     n/a     118,078     86%
+top_place_03      top     3_place   -288.1    -21,022   -10.2     peak 118%    n/a     73,855  118,683     87%
+top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n/a     75,200  118,800     87%
+top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a     75,222  118,704     87%
+top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a     71,118  118,289     86%
+================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
+
+Runs 01a and 01 are recorded in ``slice_place_01.rst``, runs 02 and 03 in
+``slice_place_02.rst``, runs 04 and 05 in ``slice_place_04.rst``, run 06 in
+``slice_place_06.rst`` and run 07 in ``slice_place_07.rst``. The log
+lines of synthesis and global routing that these records rest on are kept in
+``tools/logs/slice_place.txt``.
+
+Top runs 01a and 01 are recorded in ``top_place_01.rst``, run 02 in
+``top_place_02.rst``, runs 03a and 03 in ``top_place_03.rst``, run 04 in
+``top_place_04.rst``, run 05 in ``top_place_05.rst`` and run 06 in
+``top_place_06.rst``. A top's area and utilization count the four slices as
+macros over the whole core. The band's own utilization is in each record,
+and the tool lines that the top records rest on are in
+``tools/logs/top_place.txt``.
