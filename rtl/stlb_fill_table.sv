@@ -96,7 +96,11 @@ module stlb_fill_table
     end
   end
 
-  assign block_wait = block_match != '0;
+  // A victim handed over in this cycle is in neither the table nor the reverse
+  // set, so a block waits for any handover. The page is not compared, to keep
+  // the block check short, and a block that meets an unrelated eviction only
+  // retries its lookup.
+  assign block_wait = block_match != '0 || victim_valid;
 
   // entry state
   always_ff @(posedge clk) begin

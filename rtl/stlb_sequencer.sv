@@ -240,7 +240,6 @@ module stlb_sequencer
   logic [SLICES-1:0] sd_acked;
   logic [SLICES-1:0] sd_done;
   logic [SLICES-1:0][3:0] sd_removed;
-  logic [SLICES-1:0] location_removed;
   logic [7:0] table_acked;
   logic [7:0] victim_acked;
 
@@ -299,27 +298,14 @@ module stlb_sequencer
       (intake_report[slice].kind == REPORT_FILLED && tag_kind == TAG_TABLE) || intake_report[slice].kind == REPORT_REMOVED);
     assign intake_pop[slice] = intake_valid[slice] && (!job_request[slice] || job_grant[slice]);
     assign sd_acked[slice] = is_ack[slice] && tag_kind == TAG_SHOOTDOWN;
+    assign sd_done[slice] = sd_acked[slice];
 
-    // A block's location command is complete at its removal report, one cycle
-    // before its acknowledge, which then no longer counts.
+    // A location invalidation is not read in its slice and acknowledges with
+    // removed 0, so each one that a block sent counts as one removal.
     logic location_command;
-    logic removal_now;
 
     assign location_command = tag_kind == TAG_SHOOTDOWN && tag_head[slice][0];
-    assign removal_now = intake_pop[slice] && intake_report[slice].kind == REPORT_REMOVED && location_command
-      && !location_removed[slice];
-    assign sd_done[slice] = removal_now || (sd_acked[slice] && !(location_command && location_removed[slice]));
-    assign sd_removed[slice] = removal_now ? 4'd1 : sd_done[slice] ? intake_report[slice].removed : 4'd0;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        location_removed[slice] <= 1'b0;
-      end else if (is_ack[slice]) begin
-        location_removed[slice] <= 1'b0;
-      end else if (removal_now) begin
-        location_removed[slice] <= 1'b1;
-      end
-    end
+    assign sd_removed[slice] = !sd_done[slice] ? 4'd0 : location_command ? 4'd1 : intake_report[slice].removed;
 
     tag_present : assert property (@(posedge clk) disable iff (!rst_n) intake_valid[slice] |-> tag_valid[slice]);
   end

@@ -532,12 +532,23 @@ module stlb_subbank
     .write_bits(plru_write_bits)
   );
 
+  // A location clear can write the set while the lookup is in this stage, which
+  // the killed ways, registered a stage earlier, do not show. Such a hit answers
+  // RETRY from the select stage, and its corrected word is not taken.
+  logic [WAYS-1:0] compare_cleared_ways;
+  logic [WAYS-1:0] compare_stale_ways;
+
+  assign compare_cleared_ways = (clear_valid && clear_set == compare_request.vpn[SET_W-1:0])
+                              ? (WAYS'(1) << clear_way) : '0;
+  assign compare_stale_ways = compare_killed_ways | compare_cleared_ways;
+
   // write-back of a corrected word (dropped when a probe writes that set and way)
   logic writeback_drop;
   logic writeback_load;
 
   assign writeback_drop = writeback_valid && (written_ways(writeback_set, write_set, write_ways) & (WAYS'(1) << writeback_way)) != '0;
-  assign writeback_load = compare_lookup && compare_candidate && !compare_killed_ways[compare_candidate_way]
+  assign writeback_load = compare_lookup && compare_candidate
+                        && !compare_stale_ways[compare_candidate_way]
                         && (!writeback_valid || writeback_go || writeback_drop);
 
   always_ff @(posedge clk) begin
@@ -626,6 +637,7 @@ module stlb_subbank
   logic [PERM_W-1:0] select_perm;
   logic [PPN_W-1:0] select_ppn;
   logic [CORE_W-1:0] select_core;
+  logic select_changed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -648,6 +660,8 @@ module stlb_subbank
       select_large_index <= compare_large_index;
       select_perm <= hit_perm;
       select_ppn <= hit_ppn;
+      select_changed <= (hit_small && (hit_first & compare_cleared_ways) != '0)
+                     || (hit_large && large_change[compare_large_index]);
     end
   end
 
@@ -659,7 +673,8 @@ module stlb_subbank
 
   // a probe write in this cycle still takes the entry from a hit in the select stage
   assign late_kill = (select_hit_small && written_ways(select_request.vpn[SET_W-1:0], write_set, write_ways)[select_way])
-                  || (select_large && large_change[select_large_index]);
+                  || (select_large && large_change[select_large_index])
+                  || ((select_hit_small || select_large) && select_changed);
   assign final_status = late_kill ? STATUS_RETRY : select_status;
   assign final_hit = final_status == STATUS_HIT;
 
