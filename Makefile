@@ -13,6 +13,7 @@ STAMP := $(PYTHON) flow/stamp.py
 include tools/tools.mk
 include flow/slice/slice.mk
 include $(wildcard flow/top/top.mk)
+include model/model.mk
 
 LEVELS := slice $(if $(top_DESIGN),top)
 STAGES := 2_floorplan 3_place

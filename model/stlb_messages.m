@@ -12,6 +12,12 @@ const
   MAXGEN: 1;
   SHOOTDOWNS: 1;
 
+  -- A reverse victim reaches the fill table one cycle after the reverse
+  -- write. As built (0) a block waits during that handover. With 1 a block
+  -- can read the reverse set in that cycle and see the victim nowhere, which
+  -- fails with case P10.
+  HANDOFF_GAP: 0;
+
 type
   Slice: 0..SLICES-1;
   Large: 0..LARGES-1;
@@ -54,7 +60,7 @@ type
     state: MissState;
     key: Key;
     marked: boolean;
-    before_block: boolean;
+    snapshot: boolean;
     vgen: Gen;
     pgen: Gen;
   end;
@@ -66,20 +72,19 @@ type
     entry: Miss;
   end;
 
-  -- in-flight fill table, which also holds a reverse eviction
+  -- a walker fill from acceptance to acknowledge; the fill table proper
+  -- starts at the send, and also holds a reverse victim
   FlightState: enum { FLIGHT_FREE, FLIGHT_HELD, FLIGHT_SENT, FLIGHT_DONE };
-  VictimState: enum { VICTIM_NONE, VICTIM_WAIT, VICTIM_SENT };
+  VictimState: enum { VICTIM_NONE, VICTIM_HANDOFF, VICTIM_WAIT, VICTIM_SENT };
   FlightEntry: record
     state: FlightState;
     slice: Slice;
     entry: Miss;
     key: Key;
-    cache: boolean;
-    before_block: boolean;
+    snapshot: boolean;
     victim: VictimState;
     victim_ppn: EnclavePpn;
     victim_slice: Slice;
-    victim_gone: boolean;
   end;
 
   -- maintenance commands and slice reports
@@ -140,8 +145,8 @@ var
   flights: array [Flight] of FlightEntry;
   reverse: array [ReverseWay] of ReverseEntry;
   reverse_pointer: ReverseWay;
-  block_valid: boolean;
-  block_ppn: EnclavePpn;
+  -- the block unit remembers four pages, more than a run can block
+  remembered: array [EnclavePpn] of boolean;
   sd_state: ShootdownState;
   sd_op: ShootdownOp;
   sd_key: Key;
@@ -293,13 +298,25 @@ begin
   flights[f].victim := VICTIM_NONE;
 end;
 
-procedure check_block_memory();
+-- remembered blocks are forgotten together once no walk of the snapshot
+-- is outstanding (a walk stays outstanding until its fill is sent)
+procedure check_remembered();
 begin
-  if block_valid & !(exists s: Slice do exists m: Miss do
-       misses[s][m].state != MISS_FREE & misses[s][m].before_block end end) then
-    block_valid := false;
-    undefine block_ppn;
+  if !(exists s: Slice do exists m: Miss do
+          misses[s][m].state = MISS_WALK & misses[s][m].snapshot end end)
+     & !(exists f: Flight do flights[f].state = FLIGHT_HELD & flights[f].snapshot end) then
+    for p: EnclavePpn do
+      remembered[p] := false;
+    end;
   end;
+end;
+
+-- fills of a page under block, or remembered, are sent with cache clear
+function blocked(k: Key): boolean;
+begin
+  if is_large(k) then return false; end;
+  return (sd_state != SD_IDLE & sd_op = SD_BLOCK & sd_ppn = ppn_of(k))
+    | remembered[ppn_of(k)];
 end;
 
 -- a hit that leaves must not be older than an acknowledged invalidation
@@ -354,8 +371,9 @@ begin
     reverse[r].valid := false;
   end;
   reverse_pointer := 0;
-  block_valid := false;
-  undefine block_ppn;
+  for p: EnclavePpn do
+    remembered[p] := false;
+  end;
   sd_state := SD_IDLE;
   undefine sd_op;
   undefine sd_key;
@@ -424,7 +442,7 @@ begin
   misses[s][m].state := MISS_REQUEST;
   misses[s][m].key := lookups[t].key;
   misses[s][m].marked := false;
-  misses[s][m].before_block := false;
+  misses[s][m].snapshot := false;
   lookups[t].state := LOOKUP_WAITING;
   lookups[t].entry := m;
 end;
@@ -454,13 +472,9 @@ begin
   flights[f].slice := s;
   flights[f].entry := m;
   flights[f].key := misses[s][m].key;
-  flights[f].before_block := false;
-  flights[f].cache := !(block_valid & misses[s][m].before_block
-                        & !is_large(misses[s][m].key)
-                        & ppn_of(misses[s][m].key) = block_ppn);
+  flights[f].snapshot := misses[s][m].snapshot;
   misses[s][m].state := MISS_FILL;
-  misses[s][m].before_block := false;
-  check_block_memory();
+  misses[s][m].snapshot := false;
 end;
 endruleset;
 
@@ -474,12 +488,21 @@ begin
   undefine c;
   c.kind := MAINT_FILL;
   c.entry := flights[f].entry;
-  c.cache := flights[f].cache;
+  c.cache := !blocked(flights[f].key);
   undefine t;
   t.kind := TAG_FILL;
   t.flight := f;
   push_command(flights[f].slice, c, t);
   flights[f].state := FLIGHT_SENT;
+  flights[f].snapshot := false;
+  check_remembered();
+end;
+
+rule "fill table takes the reverse victim"
+  flights[f].victim = VICTIM_HANDOFF
+==>
+begin
+  flights[f].victim := VICTIM_WAIT;
 end;
 
 rule "reverse eviction sent"
@@ -605,10 +628,11 @@ begin
       end;
     end;
 
+  -- written invalid unread, so it can hit another page, and it reports
+  -- nothing
   case MAINT_INV_LOCATION:
-    if small[s].valid & ppn_of(small[s].key) = c.ppn then
-      remove_small(s);
-    end;
+    undefine small[s];
+    small[s].valid := false;
   end;
   push_report(s, REPORT_ACK, 0);
 end;
@@ -622,7 +646,6 @@ rule "sequencer takes a report"
 ==>
 var r: Report;
 var t: Tag;
-var matches: 0..RWAYS + FLIGHTS;
 begin
   r := reports[s][0];
   pop_report(s);
@@ -643,7 +666,6 @@ begin
         free_flight(t.flight);
       else
         flights[t.flight].state := FLIGHT_DONE;
-        flights[t.flight].before_block := false;
       end;
     case TAG_EVICT:
       if flights[t.flight].victim != VICTIM_SENT then
@@ -655,7 +677,6 @@ begin
         flights[t.flight].victim := VICTIM_NONE;
         undefine flights[t.flight].victim_ppn;
         undefine flights[t.flight].victim_slice;
-        undefine flights[t.flight].victim_gone;
       end;
     case TAG_SHOOTDOWN:
       if sd_pending = 0 then
@@ -668,10 +689,10 @@ begin
     if t.kind != TAG_FILL then
       error "filled report for a command that is not a fill";
     end;
+    -- own entry (left stale by an earlier location invalidation), else a
+    -- free way, else the victim
     if exists w: ReverseWay do reverse[w].valid & reverse[w].ppn = r.ppn & reverse[w].slice = s end then
-      error "filled report for a location that the reverse index already holds";
-    end;
-    if exists w: ReverseWay do !reverse[w].valid end then
+    elsif exists w: ReverseWay do !reverse[w].valid end then
       for w: ReverseWay do
         if !reverse[w].valid & !(exists v: ReverseWay do v < w & !reverse[v].valid end) then
           reverse[w].valid := true;
@@ -685,10 +706,9 @@ begin
       if flights[t.flight].victim != VICTIM_NONE then
         error "second eviction for one fill";
       end;
-      flights[t.flight].victim := VICTIM_WAIT;
+      flights[t.flight].victim := (HANDOFF_GAP = 1 ? VICTIM_HANDOFF : VICTIM_WAIT);
       flights[t.flight].victim_ppn := reverse[reverse_pointer].ppn;
       flights[t.flight].victim_slice := reverse[reverse_pointer].slice;
-      flights[t.flight].victim_gone := false;
       reverse[reverse_pointer].ppn := r.ppn;
       reverse[reverse_pointer].slice := s;
       if reverse_pointer = RWAYS - 1 then
@@ -698,32 +718,12 @@ begin
       end;
     end;
 
+  -- no match is normal: a block or a reverse eviction took the entry first
   case REPORT_REMOVED:
-    matches := 0;
-    for w: ReverseWay do
-      if reverse[w].valid & reverse[w].ppn = r.ppn & reverse[w].slice = s then
-        matches := matches + 1;
-      end;
-    end;
-    for f: Flight do
-      if flights[f].victim != VICTIM_NONE & !flights[f].victim_gone
-         & flights[f].victim_ppn = r.ppn & flights[f].victim_slice = s then
-        matches := matches + 1;
-      end;
-    end;
-    if matches != 1 then
-      error "removed report that matches no reverse entry, or more than one";
-    end;
     for w: ReverseWay do
       if reverse[w].valid & reverse[w].ppn = r.ppn & reverse[w].slice = s then
         undefine reverse[w];
         reverse[w].valid := false;
-      end;
-    end;
-    for f: Flight do
-      if flights[f].victim != VICTIM_NONE & !flights[f].victim_gone
-         & flights[f].victim_ppn = r.ppn & flights[f].victim_slice = s then
-        flights[f].victim_gone := true;
       end;
     end;
   end;
@@ -790,11 +790,11 @@ begin
   accept_shootdown(SD_INV_ALL);
 end;
 
--- a block takes the one block memory, snapshots outstanding walks and sent
--- fills, and cancels held fills of its page
+-- while a block is under way every fill of its page is sent with cache
+-- clear
 ruleset p: EnclavePpn do
 rule "shootdown: block"
-  !large_scenario & sd_state = SD_IDLE & shootdowns_left > 0 & !block_valid
+  !large_scenario & sd_state = SD_IDLE & shootdowns_left > 0
 ==>
 begin
   if pgen[p] < MAXGEN then
@@ -803,43 +803,47 @@ begin
   sd_op := SD_BLOCK;
   sd_ppn := p;
   shootdowns_left := shootdowns_left - 1;
-  block_valid := true;
-  block_ppn := p;
-  for s: Slice do
-    for m: Miss do
-      if misses[s][m].state = MISS_WALK then
-        misses[s][m].before_block := true;
-      end;
-    end;
-  end;
-  check_block_memory();
-  for f: Flight do
-    if flights[f].state = FLIGHT_HELD | flights[f].state = FLIGHT_SENT then
-      if !is_large(flights[f].key) & ppn_of(flights[f].key) = p then
-        if flights[f].state = FLIGHT_HELD then
-          flights[f].cache := false;
-        elsif flights[f].cache then
-          flights[f].before_block := true;
-        end;
-      end;
-    end;
-  end;
   sd_state := SD_WAIT_FILLS;
 end;
 endruleset;
 
--- the block reads the reverse set only after every fill and eviction of
--- its page that was under way is acknowledged
+-- The block reads the reverse set once no sent fill of its page waits for
+-- its acknowledge and no victim of its page is in the fill table. It
+-- removes the page's reverse entries itself, remembers the page with the
+-- walks outstanding now, and invalidates each location that it found.
 rule "block reads the reverse set"
   sd_state = SD_WAIT_FILLS
-  & !(exists f: Flight do flights[f].state != FLIGHT_FREE & flights[f].before_block end)
-  & !(exists f: Flight do flights[f].victim != VICTIM_NONE & flights[f].victim_ppn = sd_ppn end)
+  & !(exists f: Flight do flights[f].state = FLIGHT_SENT & !is_large(flights[f].key)
+                          & ppn_of(flights[f].key) = sd_ppn end)
+  & !(exists f: Flight do (flights[f].victim = VICTIM_WAIT | flights[f].victim = VICTIM_SENT)
+                          & flights[f].victim_ppn = sd_ppn end)
 ==>
 begin
   for s: Slice do
     sd_send[s] := exists w: ReverseWay do
       reverse[w].valid & reverse[w].ppn = sd_ppn & reverse[w].slice = s end;
   end;
+  for w: ReverseWay do
+    if reverse[w].valid & reverse[w].ppn = sd_ppn then
+      undefine reverse[w];
+      reverse[w].valid := false;
+    end;
+  end;
+
+  remembered[sd_ppn] := true;
+  for s: Slice do
+    for m: Miss do
+      if misses[s][m].state = MISS_WALK then
+        misses[s][m].snapshot := true;
+      end;
+    end;
+  end;
+  for f: Flight do
+    if flights[f].state = FLIGHT_HELD then
+      flights[f].snapshot := true;
+    end;
+  end;
+  check_remembered();
   sd_state := SD_SEND;
 end;
 
@@ -905,7 +909,8 @@ end;
 -- end of a run: everything drained, nothing left to do
 function quiescent(): boolean;
 begin
-  return shootdowns_left = 0 & sd_state = SD_IDLE & !block_valid
+  return shootdowns_left = 0 & sd_state = SD_IDLE
+    & (forall p: EnclavePpn do !remembered[p] end)
     & (forall s: Slice do command_count[s] = 0 & report_count[s] = 0 & tag_count[s] = 0 end)
     & (forall f: Flight do flights[f].state = FLIGHT_FREE end)
     & (forall s: Slice do forall m: Miss do misses[s][m].state = MISS_FREE end end)
@@ -936,48 +941,44 @@ invariant "no second copy of a 2 MB page in one slice"
     end end
   end;
 
--- every enclave forward entry is accounted for exactly once: by a reverse
--- entry, a filled report on its way, or an eviction record, less a removed
--- report on its way
-function net_reverse(s: Slice; p: EnclavePpn): -8..8;
-var count: -8..8;
+-- Every enclave forward entry can be found by a block: through a reverse
+-- entry, a filled report still on its way, a victim held for its
+-- invalidation, or a location invalidation already due in its slice. A
+-- removed report after the last filled report would take the entry away,
+-- so it counts against. Reverse entries without a forward entry are stale
+-- and allowed.
+function last_report(s: Slice; p: EnclavePpn): 0..2;
+var last: 0..2;
 begin
-  count := 0;
-  for w: ReverseWay do
-    if reverse[w].valid & reverse[w].ppn = p & reverse[w].slice = s then
-      count := count + 1;
-    end;
-  end;
-  for f: Flight do
-    if flights[f].victim != VICTIM_NONE & !flights[f].victim_gone
-       & flights[f].victim_ppn = p & flights[f].victim_slice = s then
-      count := count + 1;
-    end;
-  end;
+  last := 0;
   for i: ReportSlot do
-    if i < report_count[s] & reports[s][i].kind = REPORT_FILLED & reports[s][i].ppn = p then
-      count := count + 1;
+    if i < report_count[s] & reports[s][i].kind != REPORT_ACK & reports[s][i].ppn = p then
+      last := (reports[s][i].kind = REPORT_FILLED ? 1 : 2);
     end;
   end;
-  for i: ReportSlot do
-    if i < report_count[s] & reports[s][i].kind = REPORT_REMOVED & reports[s][i].ppn = p then
-      count := count - 1;
-    end;
-  end;
-  return count;
+  return last;
 end;
 
-invariant "every enclave forward entry has exactly one reverse entry"
-  forall s: Slice do forall p: EnclavePpn do
-    net_reverse(s, p) = (small[s].valid & ppn_of(small[s].key) = p ? 1 : 0)
-  end end;
+function accounted(s: Slice; p: EnclavePpn): boolean;
+begin
+  switch last_report(s, p)
+  case 1:
+    return true;
+  case 2:
+    return false;
+  else
+    return (exists w: ReverseWay do reverse[w].valid & reverse[w].ppn = p & reverse[w].slice = s end)
+      | (exists f: Flight do flights[f].victim != VICTIM_NONE
+                             & flights[f].victim_ppn = p & flights[f].victim_slice = s end)
+      | (sd_state = SD_SEND & sd_op = SD_BLOCK & sd_send[s])
+      | (exists i: CommandSlot do i < command_count[s] & commands[s][i].kind = MAINT_INV_LOCATION end);
+  end;
+end;
 
-invariant "the reverse index is exact when no report is on its way"
-  forall s: Slice do forall p: EnclavePpn do
-    (report_count[s] = 0 & !(exists f: Flight do flights[f].victim != VICTIM_NONE end))
-    -> ((exists w: ReverseWay do reverse[w].valid & reverse[w].ppn = p & reverse[w].slice = s end)
-        = (small[s].valid & ppn_of(small[s].key) = p))
-  end end;
+invariant "every enclave forward entry has at least one reverse entry"
+  forall s: Slice do
+    (small[s].valid & !is_large(small[s].key)) -> accounted(s, ppn_of(small[s].key))
+  end;
 
 liveness "every run can drain"
   quiescent();

@@ -54,7 +54,7 @@ type
     older: boolean;
   end;
 
-  CommandKind: enum { FILL, INVALIDATE };
+  CommandKind: enum { FILL, INVALIDATE, LOCATION };
 
   Stage: 2..7;
 
@@ -212,7 +212,7 @@ end;
 
 ruleset kind: CommandKind; k: Key do
 rule "maintenance command"
-  !engine_busy & commands_left > 0
+  !engine_busy & commands_left > 0 & kind != LOCATION
 ==>
 begin
   engine_busy := true;
@@ -220,6 +220,22 @@ begin
   lookup_ready := false;
   command := kind;
   command_key := k;
+  commands_left := commands_left - 1;
+end;
+endruleset;
+
+-- a block or reverse eviction names a way, whatever it holds by now
+ruleset w: Way do
+rule "location command"
+  !engine_busy & commands_left > 0
+==>
+begin
+  engine_busy := true;
+  phase := 1;
+  lookup_ready := false;
+  command := LOCATION;
+  target_valid := true;
+  target_way := w;
   commands_left := commands_left - 1;
 end;
 endruleset;
@@ -249,6 +265,7 @@ var next_ready: boolean;
 var r: Response;
 var moving: Lookup;
 var mark_seven: boolean;
+var hold: boolean;
 var old: array [Stage] of Lookup;
 begin
   old := stage;
@@ -256,6 +273,7 @@ begin
   port_maintenance := false;
   macro_maintenance := false;
   mark_seven := false;
+  hold := false;
 
   -- SRAM port users at this edge
   port_lookup := old[2].valid;
@@ -282,7 +300,41 @@ begin
   -- maintenance engine: the read at phase 2 and the write at phase 5 need
   -- an empty input stage, so the registered lookup_ready is lowered two
   -- edges before each (at the command's arrival for the read)
-  if engine_busy then
+  -- A location invalidation writes its way unread in the first cycle. The
+  -- lookup taken at the command's own edge holds in the input register for
+  -- that cycle instead of reading.
+  if engine_busy & command = LOCATION & phase = 1 then
+    port_maintenance := true;
+    hold := port_lookup;
+    if ways[target_way].valid then
+      command_key := ways[target_way].key;
+      if version[command_key] < MAXVER then
+        version[command_key] := version[command_key] + 1;
+      end;
+    end;
+    undefine ways[target_way];
+    ways[target_way].valid := false;
+    ways[target_way].flipped := false;
+    if writeback_valid & writeback_way = target_way then
+      writeback_valid := false;
+      undefine writeback_way;
+      undefine writeback_key;
+      undefine writeback_ver;
+    end;
+    for s: Stage do
+      if s >= 3 & old[s].valid then
+        old[s].written[target_way] := true;
+        if old[s].hit & old[s].key != LARGE_KEY & old[s].way = target_way then
+          old[s].killed := true;
+        end;
+      end;
+    end;
+    mark_seven := true;
+    for i: QueueSlot do
+      if i < queue_count then queue[i].older := true; end;
+    end;
+    if buffer_valid then buffer.older := true; end;
+  elsif engine_busy & command != LOCATION then
     switch phase
     case 2:
       assert !port_lookup "maintenance read collides with a lookup";
@@ -427,13 +479,18 @@ begin
       stage[s] := old[s - 1];
     end;
   end;
-  if port_lookup then
+  if hold then
+    stage[2] := old[2];
+    clear_stage(3);
+  elsif port_lookup then
     moving := old[2];
     read_set(moving);
     stage[3] := moving;
+    clear_stage(2);
+  else
+    clear_stage(2);
   end;
-  clear_stage(2);
-  if lookup_ready & offer < 4 & in_flight() < INFLIGHT then
+  if lookup_ready & offer < 4 & in_flight() < INFLIGHT & !stage[2].valid then
     stage[2].valid := true;
     stage[2].key := offer;
     stage[2].killed := false;
@@ -441,9 +498,9 @@ begin
 
   -- acknowledge output once older responses have left the top
   if engine_busy then
-    if phase = 8 then
+    if phase = (command = LOCATION ? 2 : 8) then
       if !older_left() then
-        if command = INVALIDATE then
+        if command = INVALIDATE | (command = LOCATION & !isundefined(command_key)) then
           floor[command_key] := version[command_key];
         end;
         engine_busy := false;

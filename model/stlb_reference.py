@@ -12,6 +12,7 @@ LARGE_ENTRIES = 32
 REVERSE_SETS = 256
 REVERSE_WAYS = 16
 MAINT_DEPTH = 4
+REMEMBERED = 4
 
 STATUS_HIT = 0
 STATUS_FAULT = 1
@@ -321,7 +322,8 @@ class Stlb:
         self.walks = []
         self.outstanding = set()
         self.in_flight = []
-        self.block_memory = []
+        self.remembered = []
+        self.snapshot = set()
 
         # registers
         self.inject_armed = False
@@ -429,30 +431,30 @@ class Stlb:
         return self.deliver_fills()
 
     def accept_fill(self, fill):
-        """Take a fill from the walker and hold it in the in-flight fill table,
-        where a block can still cancel it."""
+        """Take a fill from the walker and hold it in the sequencer's fill
+        queue, where a block can still stop it from being cached."""
         walk_id = (fill.slice, fill.subbank, fill.entry)
         if walk_id not in self.outstanding:
             raise ProtocolError("fill for a walk that is not outstanding")
         self.outstanding.discard(walk_id)
-
-        # a block remembers the walks that were outstanding when it came
-        cache = True
-        for memory in self.block_memory:
-            if walk_id in memory["walks"]:
-                memory["walks"].discard(walk_id)
-                if fill.enclave and not fill.large_page and fill.ppn == memory["ppn"]:
-                    cache = False
-        self.block_memory = [m for m in self.block_memory if m["walks"]]
-        self.in_flight.append([fill, cache])
+        self.in_flight.append(fill)
 
     def deliver_fills(self):
         """Send every held fill to its slice, in order."""
         answers = []
-        for fill, cache in self.in_flight:
+        for fill in self.in_flight:
+            cache = fill.ppn not in self.remembered
+            self.forget_walk((fill.slice, fill.subbank, fill.entry))
             answers += self.execute_fill(fill, cache)
         self.in_flight = []
         return answers
+
+    def forget_walk(self, walk_id):
+        # every remembered page is forgotten at once, when the last walk of
+        # the common snapshot has sent its fill
+        self.snapshot.discard(walk_id)
+        if not self.snapshot:
+            self.remembered = []
 
     def execute_fill(self, fill, cache):
         slice_ = self.slices[fill.slice]
@@ -539,24 +541,29 @@ class Stlb:
     def reverse_insert(self, ppn, location):
         set_ = bits(ppn, 0, 8)
         row = self.reverse[set_]
-        word = reverse_word(True, ppn >> 8, *location)
-        if word in row:
-            raise ProtocolError("reverse index already holds this location")
+        clean = reverse_word(True, ppn >> 8, *location)
+        word = clean
         if self.inject_armed and self.inject_target == INJECT_REVERSE:
             word ^= self.inject_mask & ((1 << 34) - 1)
             self.inject_armed = False
+
+        # own entry (left stale by a location invalidation), else a free way
+        if clean in row:
+            row[row.index(clean)] = word
+            return
         free = [way for way in range(REVERSE_WAYS) if not bits(row[way], 33, 1)]
         if free:
             row[free[0]] = word
             return
 
-        # full set: the victim's forward copy goes first
+        # Full set: the new entry is written at once and the victim's location
+        # is invalidated after the fill, whatever page it holds by then.
         way = self.reverse_pointer
         self.reverse_pointer = (self.reverse_pointer + 1) % REVERSE_WAYS
         victim = row[way]
         row[way] = word
         self.count(REG_COUNT_REVERSE_EVICTIONS)
-        self.invalidate_location(bits(victim, 13, 20) << 8 | set_, victim)
+        self.invalidate_location(victim)
 
     def reverse_remove(self, ppn, location):
         row = self.reverse[bits(ppn, 0, 8)]
@@ -566,24 +573,18 @@ class Stlb:
                 row[way] = 0
                 return
 
-    def invalidate_location(self, ppn, word):
-        """MAINT_INV_LOCATION: the entry goes only if it still holds ppn."""
+    def invalidate_location(self, word):
+        """MAINT_INV_LOCATION: the named way is written invalid unread, so
+        it can remove another page, whose reverse entry then stays behind."""
         slice_, subbank_index = bits(word, 11, 2), bits(word, 10, 1)
         set_, way = bits(word, 2, 8), bits(word, 0, 2)
-        subbank = self.slices[slice_].subbanks[subbank_index]
-        state, entry = subbank.tags[set_][way].decode()
-        if entry is None or not entry.valid:
-            return 0
-        if bits(subbank.data[set_][way], 0, 28) != ppn:
-            return 0
-        subbank.write(set_, way, TagEntry())
-        if entry.enclave:
-            self.reverse_remove(ppn, (slice_, subbank_index, set_, way))
-        return 1
+        self.slices[slice_].subbanks[subbank_index].write(set_, way, TagEntry())
 
     # shootdowns
 
     def shootdown(self, request):
+        if len(self.remembered) == REMEMBERED:
+            raise ProtocolError("shootdown while four blocked pages are remembered")
         if request.op in (SD_BLOCK, SD_REMOVE):
             removed = self.block(bits(request.addr, 0, 28))
         elif request.op in (SD_INV_PAGE, SD_INV_ASID, SD_INV_EID, SD_INV_ALL):
@@ -649,22 +650,29 @@ class Stlb:
                 if entry.valid and covers(vpn >> 9, entry, entry.vpn_high):
                     slice_.large[index] = LargeEntry()
                     removed += 1
-        return removed
+
+        # the sweeps acknowledge with removed 0
+        return removed if op == SD_INV_PAGE else 0
 
     def block(self, ppn):
-        for held in self.in_flight:
-            if held[0].enclave and held[0].ppn == ppn:
-                held[1] = False
-        self.block_memory.append({"ppn": ppn, "walks": set(self.outstanding)})
-        self.block_memory = [m for m in self.block_memory if m["walks"]]
+        """Remember the page with the walks not yet sent as fills, take its
+        reverse entries out and invalidate every location they name. The
+        count is the number of locations."""
+        self.remembered.append(ppn)
+        self.snapshot |= self.outstanding
+        self.snapshot |= {(fill.slice, fill.subbank, fill.entry) for fill in self.in_flight}
+        if not self.snapshot:
+            self.remembered = []
 
-        removed = 0
         row = self.reverse[bits(ppn, 0, 8)]
+        found = []
         for way in range(REVERSE_WAYS):
-            word = row[way]
-            if bits(word, 33, 1) and bits(word, 13, 20) == ppn >> 8:
-                removed += self.invalidate_location(ppn, word)
-        return removed
+            if bits(row[way], 33, 1) and bits(row[way], 13, 20) == ppn >> 8:
+                found.append(row[way])
+                row[way] = 0
+        for word in found:
+            self.invalidate_location(word)
+        return len(found)
 
     # registers
 

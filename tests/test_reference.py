@@ -286,7 +286,7 @@ class Invalidations(unittest.TestCase):
     def test_asid_invalidation_keeps_global_pages(self):
         miss_and_fill(self.model, Request(0x000020000, 6, 0), ppn=0x20)
         miss_and_fill(self.model, Request(0x000020001, 6, 0), ppn=0x21, global_page=True)
-        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_ASID, asid=6)).removed, 1)
+        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_ASID, asid=6)).removed, 0)
         self.assertIsNone(self.model.lookup(0, Request(0x000020000, 6, 0)))
         self.assertEqual(self.model.lookup(0, Request(0x000020001, 6, 0)).status, ref.STATUS_HIT)
 
@@ -294,15 +294,21 @@ class Invalidations(unittest.TestCase):
         miss_and_fill(self.model, Request(0x000030000, 0, 9), ppn=0x30, enclave=True)
         miss_and_fill(self.model, Request(0x000030001, 0, 8), ppn=0x31, enclave=True)
         miss_and_fill(self.model, Request(0x000030002, 0, 0), ppn=0x32)
-        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_EID, eid=9)).removed, 1)
+        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_EID, eid=9)).removed, 0)
+        self.assertIsNone(self.model.lookup(0, Request(0x000030000, 0, 9)))
         self.assertEqual(self.model.lookup(0, Request(0x000030001, 0, 8)).status, ref.STATUS_HIT)
-        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_ALL)).removed, 2)
+        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_ALL)).removed, 0)
+        self.assertIsNone(self.model.lookup(0, Request(0x000030001, 0, 8)))
+        self.assertIsNone(self.model.lookup(0, Request(0x000030002, 0, 0)))
         self.assertEqual(self.model.register_read(ref.REG_COUNT_SHOOTDOWNS)[0], 2)
 
     def test_removed_count_saturates(self):
-        for index in range(20):
-            miss_and_fill(self.model, Request(0x000040000 + index, 1, 0), ppn=0x100 + index)
-        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_ASID, asid=1)).removed, 15)
+        # twenty 2 MB entries of one region, one per eid, all in one slice
+        vpn = 0x000A40000
+        for eid in range(1, 21):
+            miss_and_fill(self.model, Request(vpn, 1, eid), ppn=0x800000, large_page=True)
+        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_INV_PAGE, addr=vpn, asid=1)).removed, 15)
+        self.assertIsNone(self.model.lookup(0, Request(vpn, 1, 7)))
 
     def test_invalidation_marks_a_waiting_miss(self):
         # protocol case P1
@@ -334,6 +340,10 @@ class Invalidations(unittest.TestCase):
 
 
 class Blocks(unittest.TestCase):
+
+    # two enclave pages in different reverse sets
+    page_a = 0x0066601
+    page_b = 0x0077702
 
     def setUp(self):
         self.model = Stlb()
@@ -409,13 +419,81 @@ class Blocks(unittest.TestCase):
         self.assertEqual(self.model.shootdown(Shootdown(ref.SD_BLOCK, addr=ppn)).removed, 1)
         self.assertIsNone(self.model.lookup(0, Request(vpn, 0, 1)))
 
-    def test_stale_location_leaves_another_page(self):
-        # protocol case P5: the location now holds page B
-        vpn = 0x0000B0000
-        miss_and_fill(self.model, Request(vpn, 0, 1), ppn=0x0066666, enclave=True)
-        word = self.reverse_entries(0x0066666)[0]
-        self.assertEqual(self.model.invalidate_location(0x0077777, word), 0)
-        self.assertEqual(self.model.lookup(0, Request(vpn, 0, 1)).ppn, 0x0066666)
+    def stale_entry_of_b(self):
+        """Protocol case P5 as built: A is written, B evicts A from way 0,
+        and a block of A that read the reverse index before A's removal
+        report invalidates way 0, which now holds B."""
+        vpns = small_vpns(1, 1, 0x5A, 5)
+        miss_and_fill(self.model, Request(vpns[0], 0, 1), ppn=self.page_a, enclave=True)
+        word_a = self.reverse_entries(self.page_a)[0]
+        for index, vpn in enumerate(vpns[1:4]):
+            miss_and_fill(self.model, Request(vpn, 0, 0), ppn=0x900 + index)
+        miss_and_fill(self.model, Request(vpns[4], 0, 1), ppn=self.page_b, enclave=True)
+        self.assertEqual(self.reverse_entries(self.page_a), [])
+        self.model.invalidate_location(word_a)
+        return vpns
+
+    def test_stale_location_removes_another_page(self):
+        vpns = self.stale_entry_of_b()
+        self.assertIsNone(self.model.lookup(0, Request(vpns[4], 0, 1)))
+        self.assertEqual(len(self.reverse_entries(self.page_b)), 1)
+
+        # B comes back to way 0 and takes its own stale entry again
+        walk = self.model.take_walks()[0]
+        self.model.walk_fill(WalkFill(walk.slice, walk.subbank, walk.entry, self.page_b, PERM_ALL,
+                                      enclave=True))
+        self.assertEqual(len(self.reverse_entries(self.page_b)), 1)
+        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_BLOCK, addr=self.page_b)).removed, 1)
+        self.assertIsNone(self.model.lookup(0, Request(vpns[4], 0, 1)))
+
+    def test_stale_victim_removes_the_page_at_its_location(self):
+        vpns = self.stale_entry_of_b()
+        page_d = small_vpns(1, 1, 0x5A, 1, start=(vpns[4] >> 8) + 1)[0]
+        miss_and_fill(self.model, Request(page_d, 0, 0), ppn=0xD0D)
+        self.assertEqual(self.model.lookup(0, Request(page_d, 0, 0)).status, ref.STATUS_HIT)
+
+        # sixteen more pages of B's reverse set; the last one evicts B's stale entry
+        for index in range(1, 17):
+            miss_and_fill(self.model, Request(0x0000C0000 + index * 0x101, 0, 7),
+                          ppn=index << 8 | (self.page_b & 0xFF), enclave=True)
+        self.assertEqual(self.model.register_read(ref.REG_COUNT_REVERSE_EVICTIONS)[0], 1)
+        self.assertEqual(self.reverse_entries(self.page_b), [])
+        self.assertIsNone(self.model.lookup(0, Request(page_d, 0, 0)))
+
+    def test_block_count_saturates(self):
+        ppn = 0x00123AB
+        vpns = [0x0000F0000 + index * 0x101 for index in range(17)]
+        for vpn in vpns:
+            miss_and_fill(self.model, Request(vpn, 0, 3), ppn=ppn, enclave=True)
+        self.assertEqual(len(self.reverse_entries(ppn)), 16)
+        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_REMOVE, addr=ppn)).removed, 15)
+        for vpn in vpns:
+            self.assertIsNone(self.model.lookup(0, Request(vpn, 0, 3)))
+
+    def test_remembered_page_stops_a_later_walk(self):
+        older = Request(0x0000E1000, 0, 0)
+        self.assertIsNone(self.model.lookup(0, older))
+        first = self.model.take_walks()[0]
+        ppn = 0x0046464
+        self.model.shootdown(Shootdown(ref.SD_BLOCK, addr=ppn))
+
+        # walked after the block, but the page stays remembered until the older walk is back
+        vpn = 0x0000E2000
+        answers = miss_and_fill(self.model, Request(vpn, 0, 1), ppn=ppn, enclave=True)
+        self.assertEqual(answers[0][1].status, ref.STATUS_RETRY)
+        self.model.walk_fill(WalkFill(first.slice, first.subbank, first.entry, 0xE1, PERM_ALL))
+        answers = miss_and_fill(self.model, Request(vpn, 0, 1), ppn=ppn, enclave=True)
+        self.assertEqual(answers[0][1].status, ref.STATUS_HIT)
+
+    def test_fifth_remembered_block_waits(self):
+        self.assertIsNone(self.model.lookup(0, Request(0x0000E3000, 0, 0)))
+        walk = self.model.take_walks()[0]
+        for index in range(4):
+            self.model.shootdown(Shootdown(ref.SD_BLOCK, addr=0x0050000 + index))
+        with self.assertRaises(ref.ProtocolError):
+            self.model.shootdown(Shootdown(ref.SD_INV_ALL))
+        self.model.walk_fill(WalkFill(walk.slice, walk.subbank, walk.entry, 0xE3, PERM_ALL))
+        self.assertEqual(self.model.shootdown(Shootdown(ref.SD_BLOCK, addr=0x0050004)).op, ref.SD_BLOCK)
 
     def test_full_reverse_set_evicts_a_forward_copy(self):
         ppns = [(index << 8) | 0x3C for index in range(1, 18)]
