@@ -141,3 +141,15 @@ $(addprefix ci-floorplan-,$(CI_LEVELS)): ci-floorplan-%: ci-flow
 
 $(addprefix ci-equivalence-,$(CI_LEVELS)): ci-equivalence-%: ci-flow
 	$(PYTHON) tools/equivalence.py $* build/stlb_$*/$(LAST_STAGE).v
+
+# Small copies of the layout pictures for the run records and the README
+RUN_IMAGES := runs/images/stlb_slice_placed.png runs/images/stlb_top_placed.png runs/images/stlb_top_congestion.png
+.PHONY: run-images
+run-images: $(RUN_IMAGES)
+
+runs/images/stlb_slice_placed.png: build/stlb_slice/$(LAST_STAGE).png
+runs/images/stlb_top_placed.png: build/stlb_top/$(LAST_STAGE).png
+runs/images/stlb_top_congestion.png: build/stlb_top/3_place_congestion.png
+$(RUN_IMAGES):
+	@mkdir -p $(@D)
+	convert $< -resize 900x900 -strip $@

@@ -65,8 +65,10 @@
       "rtl/stlb_fill_table.sv",
       "rtl/stlb_registers.sv",
       "rtl/stlb_request_xbar.sv",
+      "rtl/stlb_response_buffer.sv",
       "rtl/stlb_response_xbar.sv",
       "rtl/stlb_reverse_index.sv",
+      "rtl/stlb_scan_stage.sv",
       "rtl/stlb_sequencer.sv",
       "rtl/stlb_top.sv",
       "rtl/stlb_walk_arbiter.sv",

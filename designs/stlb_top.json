@@ -14,9 +14,11 @@
     "rtl/stlb_plru_table.sv",
     "rtl/stlb_registers.sv",
     "rtl/stlb_request_xbar.sv",
+    "rtl/stlb_response_buffer.sv",
     "rtl/stlb_response_xbar.sv",
     "rtl/stlb_reverse_index.sv",
     "rtl/stlb_round_robin.sv",
+    "rtl/stlb_scan_stage.sv",
     "rtl/stlb_secded_correct.sv",
     "rtl/stlb_secded_encode.sv",
     "rtl/stlb_secded_syndrome.sv",

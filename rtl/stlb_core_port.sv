@@ -1,8 +1,8 @@
-// Core port: a two-word request queue, the 10-slot response buffer and the
-// slot count that keeps every lookup in flight sure of a place to answer.
-// A slot is taken when the request leaves for the crossbar and freed when the
-// core takes the response, so a core that takes every answer at once can
-// stream one lookup per cycle with a registered req_ready.
+// Core port: an input register, a three-word request queue, the 10-slot
+// response buffer and the slot count that keeps every lookup in flight sure of
+// a place to answer. A slot is taken when the request leaves for the crossbar
+// and freed when the core takes the response, so a core that takes every
+// answer at once can stream one lookup per cycle with a registered req_ready.
 module stlb_core_port
   import stlb_pkg::*;
 (
@@ -34,22 +34,41 @@ module stlb_core_port
 );
 
   localparam int SLOTS = 10;
+  localparam int QUEUE_DEPTH = 3;
 
+  logic request_accept;
+  logic input_valid;
+  logic [REQ_W-1:0] input_data;
   logic [2:0] request_bank;
   logic [7:0] request_bank_select;
-  logic request_push;
   logic queue_valid;
   logic [1:0] queue_occupancy_next;
   logic [3:0] slots_used;
-  logic [3:0] slots_used_next;
+  logic [3:0] slots_kept;
+  logic [3:0] slots_after_take;
   logic slot_free;
   logic response_taken;
 
-  // request queue
-  assign request_push = req_valid && req_ready;
+  // input register
+  assign request_accept = req_valid && req_ready;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= request_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_accept) begin
+      input_data <= req_data;
+    end
+  end
+
+  // request queue
   stlb_hash u_hash (
-    .vpn(req_data[VPN_W-1:0]),
+    .vpn(input_data[VPN_W-1:0]),
     .bank(request_bank)
   );
 
@@ -58,44 +77,53 @@ module stlb_core_port
 
   stlb_fifo #(
     .WIDTH(8 + REQ_W),
-    .DEPTH(2)
+    .DEPTH(QUEUE_DEPTH)
   ) u_request_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(request_push),
-    .push_data({request_bank_select, req_data}),
+    .push(input_valid),
+    .push_data({request_bank_select, input_data}),
     .pop(lookup_taken),
     .head_valid(queue_valid),
     .head_data({lookup_bank, lookup_request}),
     .occupancy_next(queue_occupancy_next)
   );
 
+  // The input register always empties into the queue, so req_ready counts it
+  // with the queue. req_valid only selects between two precomputed values.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
-    end else begin
+    end else if (request_accept) begin
       req_ready <= ports_open && (queue_occupancy_next < 2'd2);
+    end else begin
+      req_ready <= ports_open && (queue_occupancy_next < 2'd3);
     end
   end
 
   // response slots
   assign response_taken = rsp_valid && rsp_ready;
-  assign slots_used_next = slots_used + 4'(lookup_taken) - 4'(response_taken);
+  assign slots_kept = slots_used + 4'(lookup_taken);
+  assign slots_after_take = slots_kept - 4'd1;
 
+  // rsp_ready arrives late from the core, so both outcomes are computed first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slots_used <= '0;
       slot_free <= 1'b0;
+    end else if (response_taken) begin
+      slots_used <= slots_after_take;
+      slot_free <= slots_after_take < 4'(SLOTS);
     end else begin
-      slots_used <= slots_used_next;
-      slot_free <= slots_used_next < 4'(SLOTS);
+      slots_used <= slots_kept;
+      slot_free <= slots_kept < 4'(SLOTS);
     end
   end
 
   assign lookup_valid = queue_valid && slot_free;
 
   // response buffer
-  stlb_marked_fifo #(
+  stlb_response_buffer #(
     .WIDTH(RSP_W),
     .DEPTH(SLOTS)
   ) u_response_buffer (
@@ -108,7 +136,6 @@ module stlb_core_port
     .mark_all(mark_all),
     .head_valid(rsp_valid),
     .head_data(rsp_data),
-    .head_mark(),
     .marked(response_marked)
   );
 

@@ -1,7 +1,9 @@
 // Request crossbar: eight cores to eight sub-banks. Each sub-bank has its own
-// round-robin arbiter and an output register that holds a lookup until the
-// slice takes it; a lookup is sent only with one of the sub-bank's 16 credits,
-// which come back when its response leaves the top's response queue.
+// round-robin arbiter and a two-word output buffer that holds lookups until
+// the slice takes them. A lookup is sent only with one of the sub-bank's 16
+// credits, which come back when its response leaves the top's response queue.
+// The arbiter loads the buffer from a registered room flag, so the slice's
+// lookup_ready only selects the buffer's next word.
 module stlb_request_xbar
   import stlb_pkg::*;
 (
@@ -30,13 +32,14 @@ module stlb_request_xbar
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic [7:0] request;
-    logic can_load;
+    logic advance;
+    logic room;
+    logic spare_valid;
+    logic [LOOKUP_W-1:0] spare_data;
     logic [4:0] credits;
     logic [4:0] credits_next;
     logic credit_available;
     logic [LOOKUP_W-1:0] selected;
-
-    assign can_load = !lookup_valid[bank] || lookup_ready[bank];
 
     for (genvar core = 0; core < 8; core++) begin : g_request
       assign request[core] = core_valid[core] && core_bank[core][bank];
@@ -47,7 +50,7 @@ module stlb_request_xbar
     ) u_arbiter (
       .clk(clk),
       .rst_n(rst_n),
-      .request(request & {8{can_load && credit_available}}),
+      .request(request & {8{room && credit_available}}),
       .advance(1'b1),
       .grant(grant[bank])
     );
@@ -62,17 +65,37 @@ module stlb_request_xbar
       end
     end
 
+    // output buffer
+    assign advance = !lookup_valid[bank] || lookup_ready[bank];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lookup_valid[bank] <= 1'b0;
-      end else if (can_load) begin
-        lookup_valid[bank] <= load[bank];
+        spare_valid <= 1'b0;
+        room <= 1'b1;
+      end else begin
+        if (advance) begin
+          lookup_valid[bank] <= spare_valid || load[bank];
+          spare_valid <= 1'b0;
+        end else begin
+          spare_valid <= spare_valid || load[bank];
+        end
+        room <= advance || !(spare_valid || load[bank]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load[bank]) begin
+      if (advance && spare_valid) begin
+        lookup_data[bank] <= spare_data;
+      end else if (advance && load[bank]) begin
         lookup_data[bank] <= selected;
+      end
+    end
+
+    // A word loaded while the spare moves up waits in the spare.
+    always_ff @(posedge clk) begin
+      if (load[bank] && (spare_valid || !advance)) begin
+        spare_data <= selected;
       end
     end
 
@@ -90,6 +113,7 @@ module stlb_request_xbar
     end
 
     credit_bound : assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(CREDITS));
+    spare_order : assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> lookup_valid[bank]);
   end
 
   // grants seen by each core

@@ -107,18 +107,39 @@ module stlb_top
   output logic [39:0] scan_out
 );
 
+  // Reset registers. Each samples rst_n at the pin, so the reset reaches the
+  // top's logic and the slices one cycle later than the pin sees it. The
+  // handshake outputs are gated by copies of their own, one per port group,
+  // so they still drop after the first edge that samples rst_n low.
+  logic reset_n;
+  logic [SLICES-1:0] slice_reset_n;
+  logic [7:0] core_output_enable;
+  logic control_output_enable;
+  logic phase_output_enable;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    slice_reset_n <= {SLICES{rst_n}};
+    core_output_enable <= {8{rst_n}};
+    control_output_enable <= rst_n;
+    phase_output_enable <= rst_n;
+  end
+
   // clocking
   logic axi_clk;
+  logic axi_clk_phase_internal;
   logic axi_edge;
 
   stlb_clock_divider u_clock_divider (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .axi_clk(axi_clk),
     .axi_edge(axi_edge),
-    .axi_clk_phase(axi_clk_phase)
+    .axi_clk_phase(axi_clk_phase_internal)
   );
+
+  assign axi_clk_phase = axi_clk_phase_internal && phase_output_enable;
 
   // core ports
   logic ports_open;
@@ -140,64 +161,64 @@ module stlb_top
   logic mark_responses;
 
   assign core_req_valid[0] = core0_req_valid;
-  assign core0_req_ready = core_req_ready[0];
+  assign core0_req_ready = core_req_ready[0] && core_output_enable[0];
   assign core_req_data[0] = core0_req_data;
-  assign core0_rsp_valid = core_rsp_valid[0];
+  assign core0_rsp_valid = core_rsp_valid[0] && core_output_enable[0];
   assign core_rsp_ready[0] = core0_rsp_ready;
   assign core0_rsp_data = core_rsp_data[0];
 
   assign core_req_valid[1] = core1_req_valid;
-  assign core1_req_ready = core_req_ready[1];
+  assign core1_req_ready = core_req_ready[1] && core_output_enable[1];
   assign core_req_data[1] = core1_req_data;
-  assign core1_rsp_valid = core_rsp_valid[1];
+  assign core1_rsp_valid = core_rsp_valid[1] && core_output_enable[1];
   assign core_rsp_ready[1] = core1_rsp_ready;
   assign core1_rsp_data = core_rsp_data[1];
 
   assign core_req_valid[2] = core2_req_valid;
-  assign core2_req_ready = core_req_ready[2];
+  assign core2_req_ready = core_req_ready[2] && core_output_enable[2];
   assign core_req_data[2] = core2_req_data;
-  assign core2_rsp_valid = core_rsp_valid[2];
+  assign core2_rsp_valid = core_rsp_valid[2] && core_output_enable[2];
   assign core_rsp_ready[2] = core2_rsp_ready;
   assign core2_rsp_data = core_rsp_data[2];
 
   assign core_req_valid[3] = core3_req_valid;
-  assign core3_req_ready = core_req_ready[3];
+  assign core3_req_ready = core_req_ready[3] && core_output_enable[3];
   assign core_req_data[3] = core3_req_data;
-  assign core3_rsp_valid = core_rsp_valid[3];
+  assign core3_rsp_valid = core_rsp_valid[3] && core_output_enable[3];
   assign core_rsp_ready[3] = core3_rsp_ready;
   assign core3_rsp_data = core_rsp_data[3];
 
   assign core_req_valid[4] = core4_req_valid;
-  assign core4_req_ready = core_req_ready[4];
+  assign core4_req_ready = core_req_ready[4] && core_output_enable[4];
   assign core_req_data[4] = core4_req_data;
-  assign core4_rsp_valid = core_rsp_valid[4];
+  assign core4_rsp_valid = core_rsp_valid[4] && core_output_enable[4];
   assign core_rsp_ready[4] = core4_rsp_ready;
   assign core4_rsp_data = core_rsp_data[4];
 
   assign core_req_valid[5] = core5_req_valid;
-  assign core5_req_ready = core_req_ready[5];
+  assign core5_req_ready = core_req_ready[5] && core_output_enable[5];
   assign core_req_data[5] = core5_req_data;
-  assign core5_rsp_valid = core_rsp_valid[5];
+  assign core5_rsp_valid = core_rsp_valid[5] && core_output_enable[5];
   assign core_rsp_ready[5] = core5_rsp_ready;
   assign core5_rsp_data = core_rsp_data[5];
 
   assign core_req_valid[6] = core6_req_valid;
-  assign core6_req_ready = core_req_ready[6];
+  assign core6_req_ready = core_req_ready[6] && core_output_enable[6];
   assign core_req_data[6] = core6_req_data;
-  assign core6_rsp_valid = core_rsp_valid[6];
+  assign core6_rsp_valid = core_rsp_valid[6] && core_output_enable[6];
   assign core_rsp_ready[6] = core6_rsp_ready;
   assign core6_rsp_data = core_rsp_data[6];
 
   assign core_req_valid[7] = core7_req_valid;
-  assign core7_req_ready = core_req_ready[7];
+  assign core7_req_ready = core_req_ready[7] && core_output_enable[7];
   assign core_req_data[7] = core7_req_data;
-  assign core7_rsp_valid = core_rsp_valid[7];
+  assign core7_rsp_valid = core_rsp_valid[7] && core_output_enable[7];
   assign core_rsp_ready[7] = core7_rsp_ready;
   assign core7_rsp_data = core_rsp_data[7];
 
   stlb_core_port u_core_port0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[0]),
     .req_ready(core_req_ready[0]),
@@ -219,7 +240,7 @@ module stlb_top
 
   stlb_core_port u_core_port1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[1]),
     .req_ready(core_req_ready[1]),
@@ -241,7 +262,7 @@ module stlb_top
 
   stlb_core_port u_core_port2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[2]),
     .req_ready(core_req_ready[2]),
@@ -263,7 +284,7 @@ module stlb_top
 
   stlb_core_port u_core_port3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[3]),
     .req_ready(core_req_ready[3]),
@@ -285,7 +306,7 @@ module stlb_top
 
   stlb_core_port u_core_port4 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[4]),
     .req_ready(core_req_ready[4]),
@@ -307,7 +328,7 @@ module stlb_top
 
   stlb_core_port u_core_port5 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[5]),
     .req_ready(core_req_ready[5]),
@@ -329,7 +350,7 @@ module stlb_top
 
   stlb_core_port u_core_port6 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[6]),
     .req_ready(core_req_ready[6]),
@@ -351,7 +372,7 @@ module stlb_top
 
   stlb_core_port u_core_port7 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ports_open(ports_open),
     .req_valid(core_req_valid[7]),
     .req_ready(core_req_ready[7]),
@@ -383,7 +404,7 @@ module stlb_top
 
   stlb_request_xbar u_request_xbar (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .core_valid(core_lookup_valid),
     .core_bank(core_lookup_bank),
     .core_request(core_lookup_request),
@@ -396,7 +417,7 @@ module stlb_top
 
   stlb_response_xbar u_response_xbar (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .response_valid(response_valid),
     .response_data(response_data),
     .credit_return(credit_return),
@@ -421,10 +442,12 @@ module stlb_top
   logic [2*SLICES-1:0] event_corrected;
   logic [2*SLICES-1:0] event_uncorrectable;
   logic [SLICES-1:0] slice_init_done;
+  logic [SLICES-1:0][7:0] slice_scan_in;
+  logic [SLICES-1:0][7:0] slice_scan_out;
 
   stlb_slice u_slice0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[0]),
     .lookup_valid(lookup_valid[1:0]),
     .lookup_ready(lookup_ready[1:0]),
     .lookup_data(lookup_data[1:0]),
@@ -444,13 +467,13 @@ module stlb_top
     .init_done(slice_init_done[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0])
+    .scan_in(slice_scan_in[0]),
+    .scan_out(slice_scan_out[0])
   );
 
   stlb_slice u_slice1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[1]),
     .lookup_valid(lookup_valid[3:2]),
     .lookup_ready(lookup_ready[3:2]),
     .lookup_data(lookup_data[3:2]),
@@ -470,13 +493,13 @@ module stlb_top
     .init_done(slice_init_done[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8])
+    .scan_in(slice_scan_in[1]),
+    .scan_out(slice_scan_out[1])
   );
 
   stlb_slice u_slice2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[2]),
     .lookup_valid(lookup_valid[5:4]),
     .lookup_ready(lookup_ready[5:4]),
     .lookup_data(lookup_data[5:4]),
@@ -496,13 +519,13 @@ module stlb_top
     .init_done(slice_init_done[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16])
+    .scan_in(slice_scan_in[2]),
+    .scan_out(slice_scan_out[2])
   );
 
   stlb_slice u_slice3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_reset_n[3]),
     .lookup_valid(lookup_valid[7:6]),
     .lookup_ready(lookup_ready[7:6]),
     .lookup_data(lookup_data[7:6]),
@@ -522,12 +545,33 @@ module stlb_top
     .init_done(slice_init_done[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24])
+    .scan_in(slice_scan_in[3]),
+    .scan_out(slice_scan_out[3])
   );
+
+  // Slice scan chains pass one register each way at the top, so a chain in
+  // shift is two flops longer than the slice's own. These registers are not
+  // part of the top's chains.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_scan
+    stlb_scan_stage u_scan_stage_in (
+      .clk(clk),
+      .data_in(scan_in[8*slice +: 8]),
+      .data_out(slice_scan_in[slice])
+    );
+
+    stlb_scan_stage u_scan_stage_out (
+      .clk(clk),
+      .data_in(slice_scan_out[slice]),
+      .data_out(scan_out[8*slice +: 8])
+    );
+  end
 
   // The top's own chains are stitched in layout.
   assign scan_out[39:32] = '0;
+
+  // AXI protection is not used
+  logic unused_inputs;
+  assign unused_inputs = ^{s_axi_awprot, s_axi_arprot, scan_in[39:32]};
 
   // sequencer and reverse index
   logic reverse_sweep_done;
@@ -558,19 +602,29 @@ module stlb_top
   logic shootdown_event;
   logic eviction_event;
 
+  logic walk_req_valid_internal;
+  logic walk_fill_ready_internal;
+  logic sd_req_ready_internal;
+  logic sd_ack_valid_internal;
+
+  assign walk_req_valid = walk_req_valid_internal && control_output_enable;
+  assign walk_fill_ready = walk_fill_ready_internal && control_output_enable;
+  assign sd_req_ready = sd_req_ready_internal && control_output_enable;
+  assign sd_ack_valid = sd_ack_valid_internal && control_output_enable;
+
   stlb_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(rst_n),
-    .walk_req_valid(walk_req_valid),
+    .rst_n(reset_n),
+    .walk_req_valid(walk_req_valid_internal),
     .walk_req_ready(walk_req_ready),
     .walk_req_data(walk_req_data),
     .walk_fill_valid(walk_fill_valid),
-    .walk_fill_ready(walk_fill_ready),
+    .walk_fill_ready(walk_fill_ready_internal),
     .walk_fill_data(walk_fill_data),
     .sd_req_valid(sd_req_valid),
-    .sd_req_ready(sd_req_ready),
+    .sd_req_ready(sd_req_ready_internal),
     .sd_req_data(sd_req_data),
-    .sd_ack_valid(sd_ack_valid),
+    .sd_ack_valid(sd_ack_valid_internal),
     .sd_ack_ready(sd_ack_ready),
     .sd_ack_data(sd_ack_data),
     .slice_walk_valid(slice_walk_valid),
@@ -615,7 +669,7 @@ module stlb_top
 
   stlb_reverse_index u_reverse_index (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .sweep_done(reverse_sweep_done),
     .job_push(job_push),
     .job_insert(job_insert),
@@ -647,7 +701,7 @@ module stlb_top
     .clk(clk),
     .axi_clk(axi_clk),
     .axi_edge(axi_edge),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .s_axi_aresetn(s_axi_aresetn),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
