@@ -152,4 +152,4 @@ runs/images/stlb_top_placed.png: build/stlb_top/$(LAST_STAGE).png
 runs/images/stlb_top_congestion.png: build/stlb_top/3_place_congestion.png
 $(RUN_IMAGES):
 	@mkdir -p $(@D)
-	convert $< -resize 900x900 -strip $@
+	convert $< -resize 700x700 -strip -colors 64 PNG8:$@

@@ -23,6 +23,7 @@ slice_place_04    slice   3_place   +20.8     0         -9.6      0 congested  n
 slice_place_05    slice   3_place   +22.6     0         -10.2     0 congested  n/a     50,600  16,886      69%
 slice_place_06    slice   3_place   +15.9     0         -10.4     0 congested  n/a     50,633  16,889      69%
 slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n/a     50,959  16,911      69%
+slice_place_08    slice   3_place   +24.9     0         -2.0      0 congested  n/a     50,874  16,922      69%
 top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a     n/a     116,443     85%
 top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a     n/a     116,554     85%
 top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a     n/a     118,264     86%
@@ -31,11 +32,12 @@ top_place_03      top     3_place   -288.1    -21,022   -10.2     peak 118%    n
 top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n/a     75,200  118,800     87%
 top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a     75,222  118,704     87%
 top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a     71,118  118,289     86%
+top_place_07      top     3_place   -210.4    -5,294    -3.8      0 congested  n/a     80,393  119,784     87%
 ================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
 
 Runs 01a and 01 are recorded in ``slice_place_01.rst``, runs 02 and 03 in
 ``slice_place_02.rst``, runs 04 and 05 in ``slice_place_04.rst``, run 06 in
-``slice_place_06.rst`` and run 07 in ``slice_place_07.rst``. The log
+``slice_place_06.rst``, run 07 in ``slice_place_07.rst`` and run 08 in ``slice_place_08.rst``. The log
 lines of synthesis and global routing that these records rest on are kept in
 ``tools/logs/slice_place.txt``.
 
