@@ -5,8 +5,8 @@ This page gives everything that is seen at the ports of ``stlb_top`` and of
 the hardened ``stlb_slice``: the ports, their bit layouts, the handshake rules,
 the results a lookup or a shootdown can give, the registers, the resets, and
 the outcome wherever two requests meet on one address or resource. A testbench
-can be written from this page alone. The design behind it is in
-``doc/plan.rst``.
+can be written from this page alone. The design behind it is in the
+*Naas-STLB design specification*.
 
 Conventions
 -----------
@@ -199,8 +199,9 @@ Results
 An entry matches a request when it is valid, its page equals the request's
 (``vpn[35:0]`` for a 4 KB entry, ``vpn[35:9]`` for a 2 MB entry), its ASID
 equals the request's or it is global, and its eid equals the request's. When
-more than one matches, the lowest 4 KB way is used, and a 4 KB entry before a
-2 MB entry.
+more than one matches, the lowest 4 KB way is used, a 4 KB entry before a 2 MB
+entry, and the lowest index among 2 MB entries (a global entry and one of the
+request's ASID can both match).
 
 .. table:: Answer to a lookup, first matching row
 
@@ -230,7 +231,9 @@ an invalidation (below). The walk's fill answers every lookup that waits for
 it, each by the rules above applied to the filled translation, except:
 
 * RETRY when the fill may not be cached: the lookups' miss entry was marked by
-  an invalidation, or the fill is of a blocked page (see shootdowns).
+  an invalidation, or the fill is of a blocked page (see shootdowns). Answers
+  of a fill that are still being given out when a matching invalidation, or a
+  block of the fill's ppn, reaches the slice are RETRY too.
 * FAULT when the fill has ``fault`` set, or has both ``large_page`` and
   ``enclave`` set.
 
@@ -244,7 +247,7 @@ Latency
 
 Without contention (every core takes answers at once, at most one lookup per
 cycle per bank, no maintenance in the bank) a lookup that hits raises
-``rsp_valid`` after edge 9. A correctable tag error adds nothing. The
+``rsp_valid`` after edge 10. A correctable tag error adds nothing. The
 specification's bound is 10.
 
 Throughput
@@ -258,9 +261,10 @@ Core port rules
 ~~~~~~~~~~~~~~~
 
 * ``req_ready`` is high when the port is out of reset, the reset sweeps are
-  done, and its two-request queue will have room. The port holds up to 10
-  answers. A request leaves the queue only with a free answer slot, which stays
-  reserved until the core takes its answer.
+  done, and its request queue (an input register and three words behind it)
+  will have room. The port holds up to 10 answers. A request leaves the queue
+  only with a free answer slot, which stays reserved until the core takes its
+  answer.
 * Answers to one core come in any order. The id tells them apart. When two
   banks answer one core in the same cycle both answers arrive, one after the
   other.
@@ -277,7 +281,8 @@ Walker port rules
   ``{slice, subbank, entry}``, in any order, at any edge after the request's
   transfer. It must not return a fill for a request it has not taken.
 * ``walk_fill_ready`` may be low at any time, for example while a shootdown
-  uses the sequencer.
+  uses the sequencer. It stays low for the whole of an INV_ASID, INV_EID or
+  INV_ALL, about 3,070 cycles.
 * Requests from the four slices are sent round-robin. The order among banks is
   free.
 
@@ -286,8 +291,8 @@ Shootdowns
 
 The block takes one shootdown at a time. ``sd_req_ready`` is low from the
 request's transfer until its acknowledge has been taken, and while four blocked
-pages are remembered (below). Each request gets exactly one acknowledge, with
-its op.
+pages are remembered (below), whatever the next request's op. Each request gets
+exactly one acknowledge, with its op.
 
 .. table:: Shootdown operations
 
@@ -301,20 +306,25 @@ its op.
    1      INV_ASID    asid                                 every non-global entry of that ASID         none
    2      INV_EID     eid                                  every entry of that eid                     none
    3      INV_ALL     none                                 every entry                                 none
-   4      BLOCK       addr[27:0] = ppn of an enclave page  every enclave copy of that ppn              edge 9
-   5      REMOVE      as BLOCK                             as BLOCK                                    edge 9
+   4      BLOCK       addr[27:0] = ppn of an enclave page  every enclave copy of that ppn              edge 10
+   5      REMOVE      as BLOCK                             as BLOCK                                    edge 10
    6-15   none        none                                 no effect, acknowledged with removed 0      none
    =====  ==========  ===================================  ==========================================  ============
 
 The bound is the edge after which ``sd_ack_valid`` is high, counted from the
 request's transfer, when nothing contends: no other maintenance in the slices,
 every core taking answers at once, and at most one copy per slice (for BLOCK
-and REMOVE, also no fill of that ppn in flight). The specification's bound is
+and REMOVE, also no fill of that ppn in flight). Within it, ``sd_ack_valid`` is
+high after edge 9 for INV_PAGE and after edge 8 for BLOCK and REMOVE when no
+answer waits in the top's response queues or core buffers as the last slice
+acknowledges, and two edges later when one does. The specification's bound is
 12.
 
 ``removed`` counts the entries removed, saturating at 15: for INV_PAGE the 4 KB
 ways and 2 MB entries invalidated in all slices, for BLOCK and REMOVE the
-forward locations invalidated. The sweeps report 0.
+forward locations invalidated, one for each reverse-index entry of the page,
+whether or not the location still held it. The sweeps report 0. The sweeps
+have no bound and take about 3,070 cycles.
 
 Every invalidation also stops lookups that are waiting for a walk from caching
 what that walk returns (they answer RETRY). INV_PAGE does this for every
@@ -323,9 +333,15 @@ ASID, INV_EID for that eid and INV_ALL for all.
 
 BLOCK and REMOVE act the same way. They find copies through a reverse index of
 enclave pages, so a copy of that ppn cached from a fill without ``enclave`` is
-not removed. Instead of marking waiting lookups, a block is remembered until every walk that was outstanding when
-it was taken has returned, and any fill of that ppn in that time is answered
-RETRY and not cached. Four blocks can be remembered at once.
+not removed. Instead of marking waiting lookups, a block is remembered until
+every walk that was outstanding when it was taken has sent its fill, and any
+fill of that ppn in that time is answered RETRY and not cached. Four blocks can
+be remembered at once.
+
+A block invalidates the locations that the reverse index names without
+reading them. A location can name an entry that another page has just taken,
+so a block can also invalidate one entry of another page, which then misses
+once and walks again. No copy of the blocked page survives.
 
 An acknowledge guarantees that no copy of the removed translations remains and
 that every answer carrying one of them has already been taken by its core.
@@ -398,19 +414,23 @@ Error injection
 ~~~~~~~~~~~~~~~
 
 Writing INJECT_CONTROL with ``arm`` 1 arms one injection: bit ``i`` of the mask
-is XORed into bit ``i`` of exactly one word as it is written, after which
+is XORed into bit ``i`` of at most one word as it is written, after which
 ``inject_armed`` reads 0.
 
-* Tag and data targets take the word written by a 4 KB fill that is cached,
-  in any slice. A fill accepted at the walker port 4 or more ``clk`` cycles
-  after the arming write is a candidate, and when several candidates are in
-  flight, which one is injected is free. A 2 MB fill is never injected.
+* Tag and data targets are given to one 4 KB fill that is not a fault and is
+  sent to its slice with caching allowed (not of a blocked page), in any
+  slice. A fill accepted at the walker port 4 or more ``clk`` cycles after the
+  arming write is a candidate, and when several candidates are in flight,
+  which one takes the injection is free. When that fill is written, its tag or
+  data word is injected. When it writes nothing, because its miss entry was
+  marked by an invalidation or an entry already matched, no word is injected
+  and the injection is used up all the same. A 2 MB fill is never injected.
 * The reverse target takes the next word written into the reverse index by an
   enclave fill.
 
 ``inject_armed`` reads 0 in reads taken 4 or more ``clk`` cycles after the
-injected fill's first answer has been raised (for the reverse target, the
-injected enclave fill's). The formats of the targets:
+first answer of the fill that took the injection has been raised (for the
+reverse target, the injected enclave fill's). The formats of the targets:
 
 .. table:: Injection targets
 
@@ -431,9 +451,9 @@ The effects seen at the ports:
   If the bank then has 4 cycles without a lookup or command, the word has been
   rewritten and later lookups answer with ``corrected`` 0.
 * Two flipped tag bits: every lookup of that set in that bank answers ERROR
-  until an invalidation rewrites the way (INV_PAGE of any vpn of that set, or a
-  sweep, writes an uncorrectable way invalid). Three or more flips give no
-  defined result.
+  until an invalidation rewrites the way. A sweep writes an uncorrectable way
+  invalid, and so does INV_PAGE of any vpn with that set and the same ``h[2]``,
+  the sub-bank bit of the bank. Three or more flips give no defined result.
 * An odd number of flipped data bits: lookups matching that entry answer ERROR.
   An even number returns the flipped ppn and perm with status from them.
 * Reverse word: there are no check bits, so a later block of that page acts on
@@ -448,28 +468,40 @@ Resets
 
 Let edge ``e0`` be the first ``clk`` edge that samples ``rst_n`` low and edge
 ``r`` the first later edge that samples it high. ``rst_n`` must be low for at
-least 4 ``clk`` cycles (``r - e0 >= 4``).
+least 4 ``clk`` cycles (``r - e0 >= 4``). The block registers ``rst_n`` once
+before it reaches any logic, so the registers inside take their reset one edge
+later than the pin's level, while the port outputs below follow the pin's
+level from ``e0``.
 
-* Every register takes its reset value at each edge that samples ``rst_n`` low.
-  Transfers before ``e0`` take place as usual, and everything inside is
-  discarded at ``e0``: a request taken at or before ``e0`` whose answer was not
-  taken by ``e0`` gets no answer, a walk request gets no use for its fill, a shootdown
-  gets no acknowledge, and an AXI transaction not finished by ``e0`` gets no
-  response. The cores, the walker and the shootdown master must be reset with
-  the block, and the AXI master must abandon such a transaction or be reset
-  with ``s_axi_aresetn`` at the same time.
+* Transfers at or before ``e0`` take place as usual, and everything inside is
+  discarded at ``e0 + 1``: a request taken at or before ``e0`` whose answer was
+  not taken by ``e0`` gets no answer, a walk request gets no use for its fill,
+  a shootdown gets no acknowledge, and an AXI transaction not finished by
+  ``e0`` gets no response. The cores, the walker and the shootdown master must
+  be reset with the block, and the AXI master must abandon such a transaction
+  or be reset with ``s_axi_aresetn`` at the same time.
 * After ``e0``, ``req_ready``, ``rsp_valid``, ``walk_req_valid``,
   ``walk_fill_ready``, ``sd_req_ready``, ``sd_ack_valid`` and ``axi_clk_phase``
-  are low, and so are the AXI handshake outputs. The AXI master is not clocked,
-  so no AXI transfer takes place.
-* After ``r`` every cached translation, miss, block and counter is gone and the
-  registers hold their reset values. The last ``axi_clk`` edge in reset is
-  ``r - 1``, and the first after it ``r + 1``, with ``axi_clk_phase`` high after
-  ``r``. The AXI handshake ready outputs are high after ``r + 1`` when
-  ``s_axi_aresetn`` is high, so an AXI transfer can complete at ``r + 3``.
+  are low. The AXI handshake outputs are low after ``e0 + 1``. The AXI master
+  sees no mark after ``e0``, so no AXI transfer takes place after ``e0``.
+* Every register takes its reset value at each edge from ``e0 + 1`` to ``r``,
+  so after ``r`` every cached translation, miss, block and counter is gone and
+  the registers hold their reset values.
+* ``axi_clk`` has an edge at every ``clk`` edge from ``e0 + 1`` to ``r``. The
+  last ``axi_clk`` edge in reset is ``r``, and the first after it ``r + 2``,
+  with ``axi_clk_phase`` high after ``r + 1``. The AXI handshake ready outputs
+  are high after ``r + 2`` when ``s_axi_aresetn`` is high, so an AXI transfer
+  can complete at ``r + 4``.
 * ``req_ready``, ``walk_fill_ready`` and ``sd_req_ready`` rise together, after
-  the reset sweeps, no earlier than ``r + 256`` and no later than ``r + 264``.
-  ``STATUS.init_done`` reads 1 in reads taken 4 or more cycles after that.
+  the reset sweeps, after an edge no earlier than ``r + 256`` and no later than
+  ``r + 264`` (``r + 259`` as built). ``STATUS.init_done`` reads 1 in reads
+  taken 4 or more cycles after that.
+
+For example, with ``rst_n`` sampled low at edges 308 to 311, ``e0`` is 308 and
+``r`` 312. The core ports' ``req_ready`` is low after edge 308, the AXI
+``awready`` after edge 309, ``axi_clk`` rises at edges 309 to 312 and then at
+314, 316 and so on, ``axi_clk_phase`` is first high after edge 313, ``awready``
+is high again after edge 314, and ``req_ready`` after edge 571.
 
 ``s_axi_aresetn``
 ~~~~~~~~~~~~~~~~~
@@ -488,16 +520,17 @@ for at least 2 ``axi_clk`` cycles.
   before ``a0`` still happens.
 
 When both resets are low the block is in ``rst_n`` reset, and the AXI domain
-leaves reset at the first ``axi_clk`` edge at which both are sampled high.
+leaves reset at the first ``axi_clk`` edge from ``r + 2`` on at which
+``s_axi_aresetn`` is sampled high.
 
 ``axi_clk_phase``
 ~~~~~~~~~~~~~~~~~
 
 ``axi_clk_phase`` is high in exactly the ``clk`` cycles that end with an
 ``axi_clk`` edge, outside ``rst_n`` reset. It is low after every edge that
-samples ``rst_n`` low. Two high cycles are at least two ``clk`` cycles apart,
-also around a reset. In ``shift`` and ``capture`` every ``clk`` edge is an
-``axi_clk`` edge.
+samples ``rst_n`` low and after ``r``. Two high cycles are at least two ``clk``
+cycles apart, also around a reset. In ``shift`` and ``capture`` every ``clk``
+edge is an ``axi_clk`` edge.
 
 Requests that meet
 ------------------
@@ -518,6 +551,8 @@ Requests that meet
                                                         rises, or RETRY, or a miss. No answer carrying the old entry is
                                                         raised after the acknowledge rises.
    a lookup and a block of that ppn                     As for an invalidation.
+   a block and a page at a stale reverse location       That page's entry may be invalidated once. Its next lookup
+                                                        misses and walks again.
    two fills of one page in one bank or slice           The first is written and the second writes nothing. Each answers
                                                         its own lookups from its own fill data.
    two 4 KB misses in one 2 MB page                     Two walks. The first 2 MB fill is written, the second writes
@@ -534,7 +569,8 @@ Requests that meet
    an AXI write and a read of one register              A read taken at the write's edge returns the old value, a read
                                                         taken later the new one.
    a counter event and a clear at one edge              The counter reads 1.
-   an injection and several fills in flight             Exactly one word is injected. Which one is free.
+   an injection and several fills in flight             One fill takes the injection. Which one is free. At most one word
+                                                        is injected.
    an AXI write of the injection registers while armed  No effect.
    an AXI write and a lookup, fill or shootdown         Independent, except through injection and the counters.
    ===================================================  ================================================================
@@ -552,12 +588,12 @@ goes to a register within the slice.
    Port                     Dir  Width  Meaning
    =======================  ===  =====  ==================================================================
    ``clk``                  in   1      clock
-   ``rst_n``                in   1      the block's rst_n, active low
+   ``rst_n``                in   1      the block's rst_n after the top's reset register, active low
    ``lookup_valid``         in   2      bit b: lookup for sub-bank b
    ``lookup_ready``         out  2      bit b: sub-bank b takes a lookup
    ``lookup_data``          in   150    sub-bank b on bits 75b+74 to 75b: {core[2:0], request}
    ``response_valid``       out  2      bit b: answer from sub-bank b
-   ``response_data``        out  102    sub-bank b on bits 51b+50 to 51b: {core[2:0], answer}
+   ``response_data``        out  102    sub-bank b on bits 51b+50 to 51b: {core[2:0], answer}, bank {2'b00, b}
    ``walk_valid``           out  1      walk request
    ``walk_ready``           in   1      the top takes it
    ``walk_data``            out  65     subbank [64], entry [63:60], eid [59:52], asid [51:36], vpn [35:0]
@@ -572,8 +608,8 @@ goes to a register within the slice.
    ``init_done``            out  1      the reset sweep has ended
    ``scan_en``              in   1      as at the top
    ``test_mode``            in   1      as at the top
-   ``scan_in``              in   8      this slice's chains
-   ``scan_out``             out  8      this slice's chains
+   ``scan_in``              in   8      this slice's chains, from a top register
+   ``scan_out``             out  8      this slice's chains, to a top register
    =======================  ===  =====  ==================================================================
 
 Slice handshakes
@@ -581,9 +617,11 @@ Slice handshakes
 
 * Lookups: valid/ready per sub-bank. ``lookup_ready`` is low in reset, during
   the reset sweep, and in any cycle in which the sub-bank needs its SRAM port or
-  its answer port for a command, a fill answer or a write-back. A lookup taken
-  at the same edge as a page or location invalidation command waits one cycle
-  in the slice, and ``lookup_ready`` is low in the cycle after that edge.
+  its answer port for a command, a fill answer or a write-back, and in the
+  cycle after every edge that takes a command. A lookup taken at the same edge
+  as a location invalidation waits one cycle in the slice and answers one
+  cycle late. A lookup taken at the same edge as any other command answers at
+  its normal edge, RETRY if it hit an entry that the command writes.
 * Answers: ``response_valid`` has no ready. The top sends sub-bank ``b`` at most
   16 lookups that have not yet left the top's answer queue for ``b``, and that
   queue holds 16.
@@ -615,16 +653,21 @@ Unused payload bits are 0.
   by the lookup rules, with RETRY when ``cache`` is 0 or the entry was marked,
   and FAULT for a fault fill. It writes the page as described under Misses,
   XORing ``inject_mask[63:0]`` into the tag word when ``inject_tag`` is set and
-  ``inject_mask[33:0]`` into the data word when ``inject_data`` is set. It
-  reports any valid enclave entry it evicted, then the location it wrote (when
-  it wrote), then its acknowledge.
-* MAINT_INV_PAGE clears the matching 4 KB ways, in the sub-bank of this slice
-  that the vpn hashes to when it hashes to this slice, and the matching 2 MB
-  entries. It also writes invalid any uncorrectable tag word of that set, and
-  marks every miss entry with the same ``vpn[35:9]``.
-* MAINT_INV_ASID, MAINT_INV_EID and MAINT_INV_ALL sweep all 256 sets of both
-  sub-banks and the 2 MB array, and mark the matching miss entries.
-* MAINT_INV_LOCATION writes that 4 KB way invalid without reading it.
+  ``inject_mask[33:0]`` into the data word when ``inject_data`` is set. A 2 MB
+  fill ignores both bits. It reports any valid enclave entry it evicted, then
+  the location it wrote (when it wrote), then its acknowledge.
+* MAINT_INV_PAGE probes set ``vpn[7:0]`` of sub-bank ``h[2]`` in every slice,
+  clears the matching 4 KB ways there (which exist only in slice ``h[1:0]``)
+  and every uncorrectable tag word of that set, and clears the matching 2 MB
+  entries. It marks every miss entry with the same ``vpn[35:9]``, of any ASID.
+* MAINT_INV_ASID, MAINT_INV_EID and MAINT_INV_ALL sweep all 256 sets of one
+  sub-bank, then of the other, and the 2 MB array, and mark the matching miss
+  entries. Each takes about 3,070 cycles. They also clear uncorrectable tag
+  words.
+* MAINT_INV_LOCATION writes that 4 KB way invalid in the cycle after it is
+  taken, without reading it, whatever page the way holds. It sends no removal
+  report, and its acknowledge leaves two edges after it is taken. Fill answers
+  of its ppn that the miss queue is giving out at that moment become RETRY.
 * Every command that removes a valid enclave entry reports it before its
   acknowledge. The acknowledge's ``removed`` counts the entries it cleared
   (0 for MAINT_INV_LOCATION and MAINT_FILL).
@@ -652,5 +695,7 @@ Test modes at the ports
 In ``shift`` (``scan_en`` 1, ``test_mode`` 1) and ``capture`` (``scan_en`` 0,
 ``test_mode`` 1) ``clk`` runs at 10.0 ns and every register runs on it. Each
 scan chain goes from ``scan_in[i]`` to ``scan_out[i]``. The chains' lengths and
-order come from layout and are listed with the netlist. The functional ports
-have no defined behaviour in these modes.
+order come from layout and are listed with the netlist. A slice's chain at
+the top ports (bits 0 to 31) is two flops longer than inside the slice,
+because it passes one top register on the way in and one on the way out. The
+functional ports have no defined behaviour in these modes.

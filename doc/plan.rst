@@ -3,12 +3,12 @@ Naas-STLB design specification
 
 Naas-STLB is the shared last-level TLB of one eight-core cluster. It translates
 48-bit virtual addresses to 40-bit physical addresses for 4 KB and 2 MB pages,
-raises the answer to an uncontended hit 9 cycles after it accepts the request,
+raises the answer to an uncontended hit 10 cycles after it accepts the request,
 and keeps enclave translations exact through a reverse index by physical page. It is built in ASAP7 at 0.900 ns
 (1.11 GHz) as a top level, ``stlb_top``, and four placed copies of one hardened
 partition, ``stlb_slice``. Every width and encoding named here is defined in
 ``rtl/stlb_pkg.sv``. What is seen at the ports and registers, with the exact
-rules a testbench checks, is in ``doc/interface.rst``.
+rules a testbench checks, is in the *Naas-STLB interface specification*.
 
 A lookup enters at one of eight core ports, crosses the request crossbar to one
 of eight sub-banks (two in each slice), and its answer comes back through the
@@ -114,9 +114,10 @@ array has no check bits and can not be the target of error injection.
    ========  =========  ======================================================
 
 The reverse set is ``ppn[7:0]``. Every valid enclave entry in a sub-bank has
-exactly one reverse entry that names its location, and a reverse entry without
-a forward entry is allowed (it is stale, and costs at most one needless
-invalidation later).
+a reverse entry that names its location, or a report on its way that will
+insert one. A reverse entry without its forward entry is allowed. Such a stale
+entry costs one needless invalidation later, which can take another page's
+entry at that location (see Block and remove).
 
 Match rule and checks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -125,9 +126,12 @@ A lookup probes its set and its slice's large-page array in the same cycle. An
 entry matches when it is valid, its tag equals the request's (``vpn[35:8]`` for
 4 KB, ``vpn[35:9]`` for 2 MB), its ASID equals the request's or it is global,
 and its eid equals the request's. If several 4 KB ways match, the lowest way is
-used, and a 4 KB match is used before a 2 MB match. A fill never writes a
-second copy of a page, so more than one match only happens after software maps
-the same page twice without a shootdown.
+used, and a 4 KB match is used before a 2 MB match. If two 2 MB entries match
+(a global one and one of the request's ASID, for example), the lower index is
+used. A fill writes nothing when an entry already matches its waiting request,
+so more than one match only happens after software maps the same page twice
+without a shootdown, or after a global translation is filled for one ASID
+while a private 2 MB copy of the page is cached for another.
 
 On a match the permission and enclave checks decide the status:
 
@@ -137,36 +141,41 @@ On a match the permission and enclave checks decide the status:
   request's eid is 0.
 * HIT otherwise. ``perm[4]`` (dirty) is only reported.
 
-The answer carries the status HIT (0), FAULT (1), RETRY (2) or ERROR (3).
-ERROR means an uncorrectable tag word in the indexed set or a parity error in
-the matching way's data word. RETRY means the answer can not be given now and
-the core should ask again. Only HIT carries a physical page and permissions.
-For a 2 MB hit the answer's ppn is ``{ppn[27:9], vpn[8:0]}``.
+The answer carries the status HIT (0), FAULT (1), RETRY (2) or ERROR (3), in
+this order of priority: ERROR, then RETRY, FAULT and HIT. ERROR means an
+uncorrectable tag word in the indexed set or a parity error in the matching
+way's data word. RETRY means the answer can not be given now and the core
+should ask again. Only HIT carries a physical page and permissions. For a 2 MB
+hit the answer's ppn is ``{ppn[27:9], vpn[8:0]}``.
 
 Replacement
 ~~~~~~~~~~~
 
 A 4 KB fill takes the lowest invalid way of its set. When all four are valid it
 takes the way named by a tree pseudo-LRU of three bits per set, ``{b2, b1,
-b0}``. The bits have no reset, because the fills that take a set's four invalid
-ways write all three before the first victim is chosen. The victim is way ``b1`` when ``b0 = 0`` and way
-``2 + b2`` when ``b0 = 1``. Every lookup answered HIT or FAULT from a 4 KB entry
+b0}``. The bits are flops without a reset. The sweep after ``rst_n`` writes
+them 0 together with the tag words, so the first victim of a full set follows
+from its fills. The victim is way ``b1`` when ``b0 = 0`` and way ``2 + b2``
+when ``b0 = 1``. A way whose tag word is uncorrectable counts as invalid. Every lookup answered HIT or FAULT from a 4 KB entry
 and every 4 KB fill that writes a way updates the bits: an access to way 0 or 1
 sets ``b0 = 1`` and ``b1 = (way == 0)``, an access to way 2 or 3 sets
 ``b0 = 0`` and ``b2 = (way == 2)``.
 
 A 2 MB fill takes the lowest invalid entry of the array, or else the entry named
 by a 5-bit pointer that starts at 0 after reset and steps by one after each
-replacement of a valid entry. A reverse insert takes the lowest invalid way of
-its set, or else the way named by a 4-bit pointer shared by all sets, which
-starts at 0 and steps after each reverse eviction.
+replacement of a valid entry. A reverse insert takes the entry that already
+names its ppn and location (a stale one), else the lowest invalid way of its
+set, or else the way named by a 4-bit pointer shared by all sets, which starts
+at 0 and steps after each reverse eviction.
 
 Lookup pipeline
 ---------------
 
 Edges are counted from the clock edge at which the core port accepts the request
-(edge 0). An uncontended hit raises ``rsp_valid`` after edge 9, so the core can
-take it at edge 10, within the specification's 10 cycles.
+(edge 0). An uncontended hit raises ``rsp_valid`` after edge 10, which is the
+specification's bound of 10 cycles exactly. It was 9 until the core input
+register was added in front of the bank hash: the hash and the wire from a
+core pin over a slice into the band did not fit in one cycle (top_place_03).
 
 .. table:: Stations of a hit
 
@@ -174,15 +183,16 @@ take it at edge 10, within the specification's 10 cycles.
    Edge  Station                                           Place
    ====  ================================================  ==================
    0     core input register                               top, core port
-   1     request crossbar register                         top, band
-   2     slice input register                              slice, pin edge
-   3     SRAM address taken by the macros, CAM compare     slice
-   4     raw tag and data words, syndromes                 slice
-   5     corrected tag words, tag compare, 2 MB data       slice
-   6     way select, permission and enclave checks         slice
-   7     slice output register                             slice, pin edge
-   8     response queue and crossbar register              top, band
-   9     core response buffer, ``rsp_valid`` high          top, core port
+   1     bank hash, request queue                          top, core port
+   2     request crossbar output buffer                    top, band
+   3     slice input register                              slice, pin edge
+   4     SRAM address taken by the macros, CAM compare     slice
+   5     raw tag and data words, syndromes                 slice
+   6     corrected tag words, tag compare, 2 MB data       slice
+   7     way select, permission and enclave checks         slice
+   8     slice output register                             slice, pin edge
+   9     response queue and crossbar register              top, band
+   10    core response buffer, ``rsp_valid`` high          top, core port
    ====  ================================================  ==================
 
 Every tag word is corrected in line, before the compare, so a correctable error
@@ -192,7 +202,11 @@ idle. A second correction while the buffer is full is answered normally but not
 written back. The write-back is dropped when a fill, invalidation or sweep has
 written that set and way since the lookup read it, or writes it in the same
 cycle, because the buffered word would otherwise bring back an entry that was
-removed, or pair an old tag with a new physical page.
+removed, or pair an old tag with a new physical page. Note that a location
+invalidation writes in the first cycle of its command, which can be the cycle
+in which the lookup is in its compare stage (edge 6 to 7). The sub-bank checks
+that stage against the location write too, so such a hit answers RETRY and its
+corrected word is never taken into the buffer.
 
 Flow control
 ~~~~~~~~~~~~
@@ -202,23 +216,28 @@ before a lookup is accepted:
 
 * A core port sends a request to the crossbar only when its response buffer
   has a free slot, and the slot stays reserved until the core takes the
-  answer. The slot is taken when the request leaves the core port (edge 1),
-  not when it is accepted (edge 0). It is freed when the core takes a hit's
-  answer at edge 10 and can be taken again at edge 11, a loop of 10 cycles, so
-  the buffer's 10 slots carry one lookup per cycle. Reserving at acceptance
-  would make the loop 11 cycles, and a core would reach only 10/11 lookups per
-  cycle (7.27 for the block), below the goal of 7.95.
+  answer. The slot is taken when the request leaves the port's request queue
+  for the crossbar (edge 2), not when it is accepted (edge 0). It is freed when
+  the core takes a hit's answer at edge 11 and can be taken again at edge 12, a
+  loop of 10 cycles, so the buffer's 10 slots carry one lookup per cycle.
+  Reserving at acceptance would make the loop 12 cycles, and a core would
+  reach only 10/12 lookups per cycle (6.67 for the block), below the goal of
+  7.95.
 * The request crossbar sends sub-bank ``b`` a lookup only with one of 16
   credits. A credit is taken when the lookup is sent and returned when its
   answer leaves the top's response queue ``b``. An uncontended credit comes back
-  after 9 cycles, so 16 credits keep a sub-bank busy every cycle, and the
-  16-entry response queue can always take what the slice sends.
+  after about 9 cycles, so 16 credits keep a sub-bank busy every cycle, and the
+  16-entry response queue can always take what the slice sends. The crossbar
+  holds up to two lookups per sub-bank in its output buffer, so its arbiter
+  works from a registered room flag and the slice's ``lookup_ready`` only
+  selects the buffer's next word.
 * Each sub-bank's miss queue has 16 entries, as many as the credits, so a miss
   always finds a free entry.
 
-Each core port queues two requests, so its registered ``req_ready`` can stay
-high while the crossbar takes one request per cycle, and a request that waits
-for a slot or a grant holds the port's queue, not the core.
+Each core port has an input register in front of a three-word request queue,
+so its registered ``req_ready`` can stay high while the crossbar takes one
+request per cycle, and a request that waits for a slot or a grant holds the
+port's queue, not the core.
 
 Misses, merging and fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,8 +255,11 @@ entry and every entry linked to it, applying the checks of each waiting request
 to the filled translation. It writes the page (4 KB into its set, 2 MB into the
 array) only when all of these hold: the command allows caching, the entry was
 not marked by an invalidation since it was allocated, the fill is not a fault,
-and no copy of that page is there already. A fill that may not be cached
-answers RETRY, and a faulting fill answers FAULT.
+and no entry already matches the waiting request. A fill that may not be cached
+answers RETRY, and a faulting fill answers FAULT. Answers that the miss queue
+is still giving out when a matching invalidation arrives, or a block of the
+fill's ppn, turn into RETRY. A lookup that hit the entry that a fill replaces
+answers RETRY. A 2 MB fill ignores the command's injection bits.
 
 Answers to fills share each sub-bank's response port with the pipeline. The
 slice takes that port, and the SRAM port for the fill's write, by holding
@@ -252,23 +274,31 @@ invalidations, ASID, enclave and global sweeps, and invalidations at a forward
 location. The slice reports back on one ordered report channel: for each
 command, first any entries it removed or wrote, then one acknowledge.
 
-A page invalidation reads the memories, and a location invalidation writes
-them, in the cycle after the command enters the slice. A lookup that entered
-the slice at the same edge would need them in that cycle too. It waits one
-cycle in the slice input register instead, and ``lookup_ready`` is low for that
-cycle. The slice can lower ``lookup_ready`` in time because it registers it from
-``maint_valid``. Other commands use the memories only in cycles for which
-``lookup_ready`` was already low.
+A command that needs a sub-bank's SRAM port goes through the sub-bank's own
+stations, as a lookup does, and the slice keeps lookups out of the cycles it
+needs by lowering ``lookup_ready`` two edges ahead. Because ``lookup_ready`` is
+a register, the slice lowers it for one cycle in both sub-banks whenever a
+command arrives, before the command is decoded. A location invalidation
+writes its way in the cycle after it enters the slice, without a read. A
+lookup that entered the slice at the same edge would read in that cycle, so it
+waits one cycle in the slice input register. A page invalidation and a fill
+read two edges after they enter, so a lookup taken at the same edge goes on at
+its normal stations, and answers RETRY if it hit an entry that the command then
+writes.
 
 Page invalidation
 ~~~~~~~~~~~~~~~~~
 
 A page invalidation is broadcast to all four slices, because a 2 MB page can
-have a copy in each. The slice that the vpn hashes to reads the set, corrects
-and compares all four ways, and writes every matching way invalid in one cycle
-(each way is its own macro). It also writes invalid any way whose tag word is
-uncorrectable, since that way may have held the page. Every slice also clears
-its matching large-page entries. The acknowledge leaves after edge 11 when nothing contends.
+have a copy in each. Every slice probes set ``vpn[7:0]`` of its sub-bank
+``h[2]``. It reads, corrects and compares all four ways, and writes every
+matching way invalid in one cycle (each way is its own macro). Only the slice
+``h[1:0]`` can hold the 4 KB entry, so the tags match nowhere else, but every
+slice also writes invalid any way of that set whose tag word is uncorrectable,
+since that way may have held the page. Every slice also clears its matching
+large-page entries. When nothing contends the acknowledge leaves after edge
+9, or after edge 11 when answers wait at the top as the slices acknowledge
+(rule 6 under Races). The testbench measured 9 to 11 cycles.
 
 .. table:: Stations of a page invalidation
 
@@ -276,27 +306,28 @@ its matching large-page entries. The acknowledge leaves after edge 11 when nothi
    Edge  Station                                Place
    ====  =====================================  ===============
    0     shootdown input register               top, west end
-   1     decode                                 sequencer
-   2     per-slice command                      sequencer
-   3     slice input                            slice
+   1     decode, per-slice command              sequencer
+   2     slice input, ``lookup_ready`` lowered  slice
+   3     sub-bank input stage                   slice
    4     set read                               slice
    5     raw words, syndromes                   slice
-   6     corrected words                        slice
-   7     compare                                slice
-   8     entry write                            slice
-   9     slice acknowledge                      slice
-   10    collection of four acknowledges        sequencer
-   11    ``sd_ack_valid`` high                  top, west end
+   6     corrected words, compare               slice
+   7     entry write, slice acknowledge         slice
+   8     collection of four acknowledges        sequencer
+   9     ``sd_ack_valid`` high                  top, west end
    ====  =====================================  ===============
 
 Block and remove
 ~~~~~~~~~~~~~~~~
 
 A block or remove names a physical page. The sequencer reads one reverse set,
-compares its 16 ways, removes the matching reverse entries and sends an
-invalidation at the forward location of each copy. The slice writes that way
-invalid without reading it first, because the reverse index names the location
-exactly. The acknowledge leaves after edge 9 with at most one copy per slice.
+compares its 16 ways, removes the matching reverse entries and sends a
+location invalidation (``MAINT_INV_LOCATION``) to the forward location of each.
+The slice writes that way invalid without reading it, sends no removal report,
+and acknowledges two edges after the command enters. The block's ``removed``
+count is the number of reverse entries found. With one copy per slice the
+acknowledge leaves after edge 8 (measured in ``test=latency``), or after edge
+10 when answers wait at the top as the slices acknowledge.
 
 .. table:: Stations of a block
 
@@ -304,36 +335,61 @@ exactly. The acknowledge leaves after edge 9 with at most one copy per slice.
    Edge  Station                                Place
    ====  =====================================  ===============
    0     shootdown input register               top, west end
-   1     decode                                 sequencer
-   2     reverse-set read                       reverse index
-   3     16-way compare                         reverse index
-   4     per-slice command                      sequencer
-   5     slice input                            slice
-   6     entry write                            slice
-   7     slice acknowledge                      slice
-   8     collection                             sequencer
-   9     ``sd_ack_valid`` high                  top, west end
+   1     decode, reverse-set read               reverse index
+   2     16-way compare                         reverse index
+   3     per-slice command                      sequencer
+   4     slice input                            slice
+   5     entry write                            slice
+   6     slice acknowledge                      slice
+   7     collection                             sequencer
+   8     ``sd_ack_valid`` high                  top, west end
    ====  =====================================  ===============
 
-A write without a read can hit a way that already holds another page, when the
-reverse index still names a location whose removal report is on its way. That
-page is then lost from the TLB and its reverse entry becomes stale, which costs
-a miss but never leaves a copy of a blocked page. A read before the write would
-push the acknowledge to edge 11.
+A write without a read trusts the reverse index, and the protocol models
+showed that a reverse location can be stale. Take page A in one way of a set,
+then page B filled into the same way, which evicts A. If a block of A reads the
+reverse set before the sequencer has taken A's removal report and B's write
+report, it finds A's old location and invalidates B there. B's write report is
+still taken, so B's reverse entry stays although B is gone. The consequences
+are these:
 
-ASID, enclave and global sweeps read and rewrite all 256 sets of both
-sub-banks and the whole large-page array in each slice, between lookups, with no
-latency bound.
+* Another page's entry may be invalidated once, and that page misses and walks
+  again.
+* A stale reverse entry may stay until its location is filled with that page
+  again, its page is blocked, or it is evicted.
+* No copy of a blocked page survives the acknowledge, because every enclave
+  entry can still be found (by its reverse entry, a write report on its way, a
+  held victim or a location invalidation already sent) and a stale entry only
+  adds invalidations.
+
+The proofs and their present status are in *Fill, invalidation and block
+protocol*, sections Stale reverse entries and Models. A read before the write
+would avoid the stale hit, but it would add the stations of a probe and push
+the acknowledge to edge 11.
+
+ASID, enclave and global sweeps read and rewrite all 256 sets of one sub-bank,
+then of the other, and the whole large-page array, in each slice, between
+lookups. They take about 3,070 cycles. The sequencer takes no fill meanwhile
+(``walk_fill_ready`` is low), so every miss waits that long. The sweeps have no
+latency bound, and they are acknowledged with ``removed`` 0.
 
 Reverse index
 ~~~~~~~~~~~~~
 
 Only the sequencer writes the reverse index. A report that an enclave page was
-written inserts its entry, and a report that an enclave entry was removed (by
-eviction, any invalidation, or a sweep) removes the reverse entry with that tag
-and location. When the reverse set is full, the sequencer first invalidates the
-victim's forward copy and waits for that command's acknowledge, then writes the
-new entry.
+written inserts its entry, a report that an enclave entry was removed (by
+eviction, a page invalidation or a sweep) removes the reverse entry with that
+tag and location, and a block removes the entries of its own page. A location
+invalidation sends no report.
+
+When the reverse set is full, the new entry overwrites the victim way at once.
+The victim's ppn and location move to the fill's entry in the in-flight fill
+table, where blocks still see it, and the sequencer sends ``MAINT_INV_LOCATION``
+for it as soon as the victim's slice has a credit. The table entry is freed when
+that command is acknowledged. The report path therefore never waits for a
+credit, which could otherwise wait for an acknowledge behind the write report
+on the same channel. On the shared maintenance bus shootdown commands go
+first, victims next and fills last.
 
 Races
 -----
@@ -341,46 +397,59 @@ Races
 The message protocol between the sequencer, the slices and the reverse index is
 closed by the rules below. Each rule is covered by one of the two protocol
 models (``model/stlb_messages.m`` for the messages, ``model/stlb_pipeline.m``
-for the slice pipeline cycle by cycle), and every counterexample they give
-becomes a directed test in ``test=races``. An answer leaves the slice at the
-edge that loads it into the slice output register.
+for the slice pipeline cycle by cycle), and every counterexample they gave
+became a directed case in ``test=race_invalidate``, ``test=race_block`` or
+``test=race_merge``. An answer leaves the slice at the edge that loads it into
+the slice output register.
 
 #. Fill writes and invalidations reach a slice over one ordered channel, so an
    invalidation sent after a fill always sees the fill's entry.
-#. A block compares its page with the in-flight fill table, which holds every
-   fill from its acceptance at the walker port until the sequencer has its
-   acknowledge. A fill that has not been sent to its slice is sent with caching
-   forbidden. For a fill already sent, the sequencer waits for its report and
-   invalidates the location it names, before the block is acknowledged.
-#. A block is remembered until every walk that was outstanding when it was
-   accepted has returned, and any fill of that page in the meantime is sent with
-   caching forbidden. Up to four blocks are remembered, and a fifth waits at the
-   shootdown port.
-#. Every invalidation marks the matching miss-queue entries when it enters the
-   slice: a page invalidation every entry with the same ``vpn[35:9]`` (any
-   ASID, because the page may turn out to be global), an ASID or enclave sweep
-   the entries of that ASID or eid, a global sweep all. A marked entry's fill is
-   not cached and answers RETRY, and new lookups do not link to a marked entry.
+#. Every enclave fill takes an entry of the in-flight fill table when it is
+   sent, and keeps it until its slice has acknowledged it, its reverse insert is
+   done and any reverse victim it pushed out has been invalidated. A block
+   waits until the table holds no such fill of its page and no victim of it,
+   and until no victim is on its way from the reverse index to the table. By
+   then every copy that earlier fills wrote has a reverse entry or has been
+   invalidated, and the block reads the reverse set.
+#. A block is remembered from its first reverse read until every walk that was
+   outstanding at that moment has sent its fill, and every fill of that page
+   meanwhile is sent with caching forbidden and answers RETRY. Up to four
+   pages are remembered. They share one snapshot of outstanding walks and are
+   forgotten together. While four are remembered the shootdown port takes no
+   request of any kind.
+#. Every page invalidation and sweep marks the matching miss-queue entries when
+   it enters the slice: a page invalidation every entry with the same
+   ``vpn[35:9]`` (any ASID, because the page may turn out to be global), an ASID
+   or enclave sweep the entries of that ASID or eid, a global sweep all. A
+   marked entry's fill is not cached and answers RETRY, and new lookups do not
+   link to a marked entry. A location invalidation marks nothing, but fill
+   answers of its ppn that the miss queue is giving out at that moment turn
+   into RETRY.
 #. A lookup whose answer would come from a 4 KB way or large-page entry that a
    fill, invalidation or sweep writes after the lookup read it, and before its
    answer leaves the slice, answers RETRY. Corrected-word write-backs do not
    count as writes here.
-#. An acknowledge is held until every answer that left a slice before the
-   invalidation's writes has been taken by its core. For the page invalidation
-   these are answers that left by edge 7, and an uncontended core has taken
-   them by edge 10, so the bound of 12 cycles holds.
+#. When every slice has acknowledged a shootdown's commands, the sequencer
+   marks every answer then waiting in the top's response queues and core
+   response buffers, and holds the acknowledge until the marked answers have
+   been taken. These include every answer that left a slice before the writes.
+   For the page invalidation those left by edge 6, and an uncontended core has
+   taken them by edge 9, so the acknowledge rises after edge 11 at the latest,
+   within the bound of 12 cycles.
 #. A corrected-word write-back is dropped when its set and way was written
    since it was read, or is written in the same cycle.
 #. Cores must take answers without waiting for a shootdown acknowledge. Rule 6
    would otherwise deadlock a core that holds ``rsp_ready`` low until its
    shootdown is acknowledged.
 
-Rules 5 and 6 together close the gap between the write and the acknowledge. In
-the page invalidation a lookup whose read reaches the macros at edge 5, 6 or 7
-reads the old word and would leave the slice at edge 9, 10 or 11, after the
-write. Rule 5 turns it into RETRY. No lookup reads at edge 4 or 8, which
-belong to the invalidation, and a lookup read at edge 3 leaves at edge 7, so
-rule 6 waits for it.
+Rules 5 and 6 together close the gap between the write and the acknowledge.
+Counted from the shootdown handshake, a page invalidation reads its set at edge
+4 and writes it at edge 7. A lookup whose read reaches the macros at edge 3, 5
+or 6 reads the old word and would leave the slice at edge 7, 9 or 10, at or
+after the write. Rule 5 turns it into RETRY. No lookup reads at edge 4 or 7,
+because ``lookup_ready`` was low two edges before, and a lookup that read at
+edge 2 or earlier leaves by edge 6, so rule 6 waits for it. A block has the
+same gap with its write at edge 5.
 
 Clocks, resets and modes
 ------------------------
@@ -403,36 +472,50 @@ logic once, in the cycle that ``axi_clk_phase`` marks.
 ``axi_clk_phase`` is a ``clk``-domain output register. It is 1 during each
 ``clk`` cycle that ends with an ``axi_clk`` rising edge, so the AXI master
 outside can run on the same edges. It is held 0 while ``rst_n`` is low,
-independently of the gate, and two marks are never less than two ``clk``
-cycles apart, also when a reset starts or ends. While ``rst_n`` is low the gate
-passes every ``clk`` edge, so the AXI domain takes its reset, but the master
-outside sees no mark and is never clocked faster than 1.800 ns.
+independently of the gate, by its own copy of the reset register (below), and
+two marks are never less than two ``clk`` cycles apart, also when a reset
+starts or ends. While the registered reset is low the gate passes every
+``clk`` edge, so the AXI domain takes its reset, but the master outside sees no
+mark and is never clocked faster than 1.800 ns.
 
 Resets
 ~~~~~~
 
-Both resets are synchronous and active low. Their effect at the ports,
-cycle by cycle, is in ``doc/interface.rst``.
+Both resets are synchronous and active low. Their effect at the ports, edge
+by edge, is in the *Naas-STLB interface specification*, section Resets.
 
-``rst_n`` resets the whole block, both domains. Every register, in the top and
-in the slices, takes its reset value at each edge that samples ``rst_n`` low,
-so the reset net runs from the pin to every flop within one cycle. After
-``rst_n`` rises, every sub-bank writes its 256 tag sets invalid and the
-sequencer its 256 reverse sets, in 256 cycles, and the core, walker and
-shootdown ports stay not ready until both sweeps end. Data words are not swept,
-because a data word is only read behind a valid tag.
+``rst_n`` resets the whole block, both domains. The top registers it once at
+the west edge before it reaches any logic: one register feeds the top's logic,
+the clock divider and the AXI domain, one more feeds each slice, and further
+copies gate the handshake outputs and ``axi_clk_phase``. Every register inside
+therefore takes its reset one edge after the pin's level, at each edge from
+``e0 + 1`` to ``r``, where ``e0`` is the first edge that samples ``rst_n`` low
+and ``r`` the first that samples it high again. The gated outputs are low
+already after ``e0``, so the ports look as if the whole block were reset there.
+We added the register because the pin could not reach every flop across the
+band within one cycle (in top_place_02 to top_place_06 the ``rst_n`` paths
+missed by up to 198 ps). From the register each net has a whole cycle.
+
+After release every sub-bank writes its 256 tag sets invalid, and its
+pseudo-LRU bits 0, and the sequencer its 256 reverse sets, in 256 cycles. The
+core, walker and shootdown ports stay not ready until both sweeps end, and as
+built they rise after edge ``r + 259``, which includes the reset register's
+edge and the registered done flags. Data words are not swept, because a data
+word is only read behind a valid tag.
 
 ``s_axi_aresetn`` resets the AXI slave and the register file only. Lookups,
 fills and shootdowns go on.
 
 The minimum lengths follow from what each reset has to clear:
 
-* ``rst_n``, 4 ``clk`` cycles. The divider's gate is forced open directly by
-  ``rst_n``, so the AXI domain gets an edge, and its reset, at the same edge as
-  the ``clk`` domain, and one cycle clears every register. A reset register at
-  the port, or a force through a register, would each add one edge before the
-  AXI domain sees the reset, so a layout fix of that kind needs up to two
-  cycles. We specify 4 to keep a factor of two over that.
+* ``rst_n``, 4 ``clk`` cycles. The divider's gate is forced open by the same
+  registered reset that resets the AXI domain, so the AXI domain gets an edge,
+  and its reset, at every edge at which the ``clk`` domain takes its own. One
+  low cycle at the pin is therefore enough to clear every register, one edge
+  later. A second register stage for the AXI domain alone, or one in front of
+  the gate's force alone, would make the two windows overlap by one edge less,
+  so a layout that moved them apart would need two cycles. We specify 4 to keep
+  a factor of two over that.
 * ``s_axi_aresetn``, 2 ``axi_clk`` cycles. It is sampled on ``axi_clk`` edges and
   every register of the domain takes its reset at the first edge that samples it
   low, so one cycle is enough, also for a reset driven from a ``clk``-domain
@@ -455,8 +538,15 @@ Modes
 In ``shift`` and ``capture`` the divider's gate is held open and every register
 runs on ``clk``. Each slice has 8 scan chains and the top 8. Top ports
 ``scan_in[39:0]`` and ``scan_out[39:0]`` carry slice ``k`` on bits ``8k`` to
-``8k+7`` and the top on bits 32 to 39. The chains are stitched in layout, so the
-RTL ties ``scan_out`` to 0. Every register bank with an enable has a clock gate.
+``8k+7`` and the top on bits 32 to 39. Each slice chain passes one register of
+the top on its way in and one on its way out (``g_scan[k].u_scan_stage_in`` and
+``u_scan_stage_out``), so at the top ports it is two flops longer than inside
+the slice. We added these registers because a slice's scan pins, wired
+straight to a die port 460 um away, missed the port budget by 250 to 291 ps
+(top_place_02 to top_place_06). They have no reset and belong to none of the
+top's own chains. The top's chains are stitched in layout, so the RTL ties
+``scan_out[39:32]`` to 0. Every inferred clock gate takes ``scan_en`` as its
+test enable, and the slice does not read ``test_mode``.
 
 Hierarchy
 ---------
@@ -466,13 +556,14 @@ Hierarchy
    =====  =============================  =============================================================
    Level  Instance                       Contents
    =====  =============================  =============================================================
-   top    ``u_core_port0..7``            two-request queue, 10-entry response buffer
-   top    ``u_request_xbar``             8 cores to 8 sub-banks, round-robin per sub-bank, credits
+   top    ``u_core_port0..7``            input register, bank hash, 3-word request queue, 10-entry response buffer
+   top    ``u_request_xbar``             8 cores to 8 sub-banks, round-robin and 2-word buffer per sub-bank, credits
    top    ``u_response_xbar``            16-entry queue per sub-bank, round-robin per core
    top    ``u_sequencer``                walker arbiter, fill routing, shootdowns, fill table, blocks
    top    ``u_reverse_index``            ``g_way[0..15].u_ram`` (``stlb_sram_256x34``)
    top    ``u_registers``                AXI4-Lite slave and register file on ``axi_clk``
    top    ``u_clock_divider``            toggle register and clock gate
+   top    ``g_scan[0..3]``               ``u_scan_stage_in`` and ``u_scan_stage_out``, 8 bits each
    top    ``u_slice0..3``                ``stlb_slice``
    slice  ``g_subbank[b].u_subbank``     4 ways of ``u_tag_ram`` and ``u_data_ram``, SEC-DED, pipeline
    slice  ``g_subbank[b].u_miss_queue``  16 entries
@@ -500,8 +591,8 @@ slices. The slice also sends its correction and error events and its
 Floorplan
 ---------
 
-The floorplan follows the data flow. Its numbers are derived, as estimates, in
-the next section. Two slices sit north and two south of a
+The floorplan follows the data flow. Its numbers are derived in the next
+section, with the figures that the layout runs measured. Two slices sit north and two south of a
 horizontal band that holds the top, each slice with its pin edge facing the
 band. Sub-bank 0 is at each slice's outer end and sub-bank 1 at the inner end,
 next to the centre channel. Lookup and answer pins sit at the inner end of the
@@ -548,15 +639,15 @@ critical path. Ways 0 and 2 are the lower macro of their column.
    =============================  ===========  =======  =========================
    Column                         Orientation  x        y (lower and upper macro)
    =============================  ===========  =======  =========================
-   sub-bank 0, data ways 2 and 3  MY           1.080    38.04 and 81.12
-   sub-bank 0, data ways 0 and 1  MY           15.010   38.04 and 81.12
-   sub-bank 0, tag ways 2 and 3   MY           28.940   38.04 and 81.12
-   sub-bank 0, tag ways 0 and 1   MY           50.660   38.04 and 81.12
-   sub-bank 1, tag ways 0 and 1   R0           134.796  38.04 and 81.12
-   sub-bank 1, tag ways 2 and 3   R0           156.516  38.04 and 81.12
-   sub-bank 1, data ways 0 and 1  R0           178.236  38.04 and 81.12
-   sub-bank 1, data ways 2 and 3  R0           192.166  38.04 and 81.12
-   large-page data                R0           75.6     40.5
+   sub-bank 0, data ways 2 and 3  MY           1.080    38.016 and 81.12
+   sub-bank 0, data ways 0 and 1  MY           15.010   38.016 and 81.12
+   sub-bank 0, tag ways 2 and 3   MY           28.940   38.016 and 81.12
+   sub-bank 0, tag ways 0 and 1   MY           50.660   38.016 and 81.12
+   sub-bank 1, tag ways 0 and 1   R0           134.796  38.016 and 81.12
+   sub-bank 1, tag ways 2 and 3   R0           156.516  38.016 and 81.12
+   sub-bank 1, data ways 0 and 1  R0           178.236  38.016 and 81.12
+   sub-bank 1, data ways 2 and 3  R0           192.166  38.016 and 81.12
+   large-page data                R0           75.6     40.512
    =============================  ===========  =======  =========================
 
 Each outer column has a 5.0 um pin channel on its pin side, and the inner
@@ -606,9 +697,12 @@ band, because the slices own M1 to M6 above and below it.
 Derived sizes
 -------------
 
-Every figure in this section is an estimate from cell counts, macro sizes and
-track arithmetic. The first synthesis and the first slice and top floorplans
-replace them with measured figures.
+The sizes were first estimated from cell counts, macro sizes and track
+arithmetic. Synthesis and the slice and top placements have since measured
+most of them, and each measured figure below names the run record in
+``runs/`` that made it. The synthesized netlists are of the RTL of 20:50
+(top) and 20:54 (slice). The reset, scan and core input registers added later
+have not been synthesized or placed yet.
 
 Macros
 ~~~~~~
@@ -622,18 +716,38 @@ third, and the top 16 of the second, 84 in all.
 Cell area
 ~~~~~~~~~
 
-The ASAP7 library LEF gives these sizes (R cells, 0.270 um rows):
-``DFFHQNx1`` 1.080 by 0.270 um (0.292 um²), the scan flop ``SDFHx1`` 0.365 um²,
-``NAND2xp5`` 0.058 um², ``AOI22xp5`` 0.087 um², ``XOR2xp5`` 0.131 um² and
-``ICGx1`` 0.262 um². We take a mean of 0.080 um² for combinational cells and
-0.365 um² for every flop, since all are scan flops.
+We estimated from the library LEF sizes (``DFFHQNx1`` 0.292 um², the scan flop
+``SDFHx1`` 0.365 um², ``NAND2xp5`` 0.058 um², ``XOR2xp5`` 0.131 um²) with a mean
+of 0.080 um² for combinational cells and 0.365 um² for every flop. Synthesis
+reports the area of every cell, so the standard-cell area is its total less
+the macros' Liberty area.
 
-* Slice: about 10,300 flops (miss queues 2,700, large-page array and copy
-  2,460, pipeline registers 2,800, pseudo-LRU 1,540, maintenance 650, the rest
-  200), 17% of 62,000 cells, so 0.128 um² a cell and 7,960 um².
-* Top: about 12,900 flops (response queues 6,530, core buffers 3,840, core and
-  crossbar registers 1,580, sequencer and registers 900), 43% of 30,000 cells,
-  so 0.202 um² a cell and 6,070 um².
+.. table:: Cell area, estimate and synthesis
+
+   =======================  ==========  =============  ====================
+   Figure                   Estimate    Synthesis      Run
+   =======================  ==========  =============  ====================
+   slice cells              62,000      45,075         slice_place_05
+   slice registers          10,300      10,515         slice_place_05
+   slice clock gates        n/a         1,517          slice_place_05
+   slice cell area (um²)    7,960       6,970          slice_place_05
+   slice mean cell (um²)    0.128       0.155          slice_place_05
+   top cells                30,000      42,775         top_place_06
+   top registers            12,900      15,667         top_place_06
+   top clock gates          n/a         2,419          top_place_06
+   top cell area (um²)      6,070       7,820          top_place_06
+   top mean cell (um²)      0.202       0.183          top_place_06
+   =======================  ==========  =============  ====================
+
+The slice total of 15,459.7 um² includes 8,489.5 um² of macros, and the top
+total of 80,323.1 um² includes 5,847.7 um² of reverse-index macros and
+66,655.7 um² for the four slices. The slice has about the flops we estimated
+but far less other logic, so its mean cell is larger than estimated, and the
+flops alone take 3,068 um². Both netlists are from before the scan swap,
+which puts a larger scan flop in place of every flop. Placed, with scan flops,
+stitched chains, port buffers and repair, the slice holds 50,959 cells
+(slice_place_07) and the top 71,118 (top_place_06), 274,954 for the whole
+block.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -641,16 +755,31 @@ Slice outline
 A sub-bank's macro block is 69.54 um wide (1.08 edge, 8.93 + 5.0 + 8.93 + 5.0
 + 16.72 + 5.0 + 16.72, 2.16 halo) and 88.32 um high (1.08 + 42.0 + 1.08 + 42.0
 + 2.16). With the large-page macro and its halo the macros take 12,445 um². At
-63% starting utilization the cells need 7,960 / 0.63 = 12,630 um² more, so a
-slice needs at least 25,080 um².
+63% starting utilization the estimated 7,960 um² of cells needed 12,630 um²
+more, so a slice needed at least 25,080 um².
 
 With the band fixed by its track count (below), the die keeps 1.25:1 when
 ``2W + 14.712 = 1.25 (2H + 86.40)``, where the constants are the centre channel
 and the die margins of 2.16 um. Solving with ``W x H >= 25,080`` on the row grid
-gives a slice of 202.176 by 124.200 um (25,110 um², 62.8% starting
-utilization) and a die of 419.064 by 334.800 um. The first estimate was
-195 by 135 um in a 400 by 320 um die. The slice is wider and lower so that the
-taller band does not spoil the aspect ratio.
+gives a slice of 202.176 by 124.200 um (25,110.26 um²) and a die of 419.064 by
+334.800 um. The slice is wide and low so that the tall band does not spoil the
+aspect ratio.
+
+The slice was placed on that outline. Its floorplan (slice_place_05, whose
+netlist runs 06 and 07 placed again) reports 15,657 um² of instances, macros
+at their LEF size, in a core of 24,410 um², that is 64.1% utilization. The
+standard cells alone fill 55% of the 12,665 um² beside the macro blocks,
+against the 63% we planned, which leaves room for the scan flops and repair.
+After them the slice is at 69% of its core, met timing at placement with
++14.5 ps and had no congested routing cell (slice_place_07).
+
+Die
+~~~
+
+The die is 419.064 by 334.800 um, 140,302.6272 um², with an aspect ratio of
+1.252:1. top_place_06 placed the top at full size on this outline, with the
+band from y = 126.36 to 208.44 um and the reverse-index row from x = 12.96 to
+219.40 um. This outline, 140,302.6 um², is the one to be frozen at RTL freeze.
 
 Band tracks
 ~~~~~~~~~~~
@@ -681,13 +810,38 @@ The reverse-index traffic is 303 wires where the row begins (8 address, 34 write
 data, 20 compare tag, 17 enables, and 16 ways of match and 13-bit location) and
 falls to none at its east end, since each pair's compare sits in its channel.
 952 wires need 952 / 0.8 / 0.929 = 1,281 tracks, which is 82.0 um of M6, so the
-band is 82.08 um (152 pairs of rows). The strips beside the row also have M4,
-about 670 more usable tracks, which we keep as margin. East of the row the band
-is not critical: there M2 to M7 are all free, about 2,400 usable
-tracks against some 920 wires through the crossbars.
+band is 82.08 um (152 pairs of rows). The strips beside the row also have M2
+and M4, which we kept as margin. East of the row the band is not critical:
+there M2 to M7 are all free, about 2,400 usable tracks against some 920 wires
+through the crossbars.
 
 Before the maintenance payload was made one shared bus, each slice had its own
-64-bit command bus, and the same cut carried 192 more wires (1,144) and needed 98.5 um.
+64-bit command bus, and the same cut carried 192 more wires (1,144) and needed
+98.5 um.
+
+The placed top measured the cut from its global route (top_place_06). At the
+row's east end, x = 218.4 um, 1,694 wires cross the band:
+
+.. table:: Wires across the row end, x = 218.4 um (top_place_06)
+
+   =====  =====  ==============  ===
+   Layer  Wires  Usable tracks   Use
+   =====  =====  ==============  ===
+   M2     479    1,113           43%
+   M4     502    835             60%
+   M6     713    1,190           60%
+   all    1,694
+   =====  =====  ==============  ===
+
+The global route has no congested routing cell. Our count of 952 was low for
+two reasons. It took only the port-to-port groups of the table above, while
+the local nets of the cells in the strips beside the row also cross the cut
+(top_place_01 first showed this). And it put every wire on M6, where the
+router spreads them over M2, M4 and M6 and so uses the margin that we kept in
+the strips. M6 alone carries 713, fewer than we counted for it, so the 82.08 um
+band holds. The earlier top runs gave 1,295 to 1,859 wires at the same cut,
+depending on where the request queues and the scan chains were placed
+(top_place_01 to top_place_05).
 
 Rent's rule
 ~~~~~~~~~~~
@@ -695,19 +849,23 @@ Rent's rule
 Rent's rule, ``T = t B^p``, relates a block's terminals ``T`` to its cells
 ``B`` (*A New Design Methodology Based on System-Level Interconnect
 Prediction*, Section III). With ``t = 3.5`` terminals per cell (a NAND2 has 3,
-a scan flop 5) the slice's 62,000 cells give 500 pins at ``p = 0.45``, 870 at
-0.5 and 1,510 at 0.55. The port list has 528, which is ``p = 0.45``, low for
-logic and usual for a block whose cells mostly serve its own memories. The same
-section notes that large partitions fall below the line (region II), which fits
-a slice whose interface is fixed by the architecture. We use the estimate at
-``p = 0.5`` as the pin edge's capacity target: at 0.144 um the edge holds 1,400
-pins, so even 870 fit without moving the zones.
+a scan flop 5) the slice's 45,075 synthesized cells (slice_place_05) give 435
+pins at ``p = 0.45``, 743 at 0.5 and 1,270 at 0.55. The port list has 528,
+which is ``p = 0.47``, low for logic and usual for a block whose cells mostly
+serve its own memories. The same section notes that large partitions fall
+below the line (region II), which fits a slice whose interface is fixed by the
+architecture. We use the estimate at ``p = 0.5`` as the pin edge's capacity
+target: at 0.144 um the edge holds 1,400 pins, so 743 fit without moving the
+zones.
 
-For the band, the west half of the design (139,000 cells) gives
-``t B^p`` = 810 terminals at ``p = 0.46`` and 1,300 at 0.5, less the 275 west
-die pins, so 540 to 1,030 wires across the middle. Our count of 952 is near the
-top of that range, as expected, since all lookups meet at crossbars east of the
-middle. The band is sized from the count, not from the rule.
+For the band, the west half of the synthesized design (111,538 cells) gives
+``t B^p`` = 734 terminals at ``p = 0.46`` and 1,169 at 0.5, less the 275 west
+die pins, so 459 to 894 wires across the middle. Our count of 952 lies just
+above that range, since all lookups meet at crossbars east of the middle. The
+measured 1,694 is far above it, because a cut through the band's cell strips
+is no partition boundary, and the rule does not count the local nets of the
+strips. The band is sized from the count and the measured route, not from the
+rule.
 
 The centre channel carries no slice-to-slice wires, because slices do not talk
 to each other and have no pins on those edges, so Rent's rule gives it nothing
@@ -725,6 +883,12 @@ the bumps (sources on M9) down to the slices' M6 strap pins and the band's
 cells, may drop 2.5% (15.75 mV). Each slice, from its M6 pins to its cells and
 macros, may drop 0.5% (3.15 mV). The estimated macro load is 20.4 mW per slice
 (32.4 mA) and 16.0 mW at the top.
+
+A static drop analysis of the placed slice (slice_place_06) found a worst
+standard-cell drop of 2.6 mV (0.41%), within the slice's share. The SRAMs meet
+it only at the estimated macro power (0.4 mW for the large-page macro, 1.0 mW
+for a data way), not at the 3.1 mW that the macro models give each, so the
+sign-off's own analysis must decide. The top's grid has not been analysed.
 
 Clock
 ~~~~~
@@ -772,8 +936,15 @@ the four placed instances.
    ``inject_mask``                               in     575     300     register file to fill write data
    ``event_corrected``, ``event_uncorrectable``  out    725     150     to the event flags at the east end
    ``init_done``                                 out    725     150     to the core ports and registers
-   ``rst_n``                                     in     510     365     from the pin (360 ps) to every flop
+   ``rst_n``                                     in     510     365     top reset register to every flop
    ============================================  =====  ======  ======  =====================================
+
+slice_place_03 measured how much of its half cycle each port group uses
+inside the slice: ``maint_data`` 405 ps, ``rst_n`` 375 ps, ``inject_mask``
+371 ps and ``lookup_valid`` 308 ps, each more than its share above. The top's
+shares of those ports must shrink to match, which the reset register and the
+core input registers begin, and the table has not yet been redone from the
+placed instances.
 
 ``scan_en`` and ``test_mode`` are constant in ``func``. In ``shift`` the
 10.0 ns cycle is split 5.0 ns to the top and 4.975 ns to the slice for
@@ -784,7 +955,62 @@ side assumes no delay from the other, against a clock that may arrive up to
 What was run
 ------------
 
-Nothing in this document comes from a tool run yet. The sizes are short
-calculations from the port lists, the package widths, the macro and cell LEF
-files and the technology LEF (M4 and M5 pitch 0.048 um, M6 and M7 0.064 um).
-No synthesis, floorplan, timing or power-grid run has checked them.
+These runs back the figures above. Each layout run has its record in
+``runs/``, with the lines of its reports.
+
+* Synthesis and placement of the slice (slice_place_01 to slice_place_07) and
+  of the top (top_place_01 to top_place_06), each timed at the slow corner on
+  ideal clocks and routed globally. The slice meets timing at placement with
+  +14.5 ps (slice_place_07). The top misses by 249.8 ps (top_place_06), against
+  a target of -45 ps at this stage, on the ``rst_n`` and slice scan paths, the
+  sequencer's removal count and the core port inputs, which the reset, scan
+  and core input registers now address. The sign-off command's early check
+  passed its lock, placement, exceptions, constrained and sdc items on
+  slice_place_03, top_place_04 and top_place_06.
+* The testbench runs ``test=workload``, ``test=latency``, ``test=hashed``,
+  ``test=race_invalidate``, ``test=race_block``, ``test=race_merge``,
+  ``test=resets``, ``test=registers`` and ``test=random`` (seeds 1 and 2). All
+  ten pass on the RTL of 22:33 UTC, which holds the timing round. They measured
+  8.00 lookups per cycle with each core on its own sub-bank (goal 7.95), a hit
+  latency of 10 cycles, acknowledges after 9 cycles for INV_PAGE and 8 for a
+  block with one copy, and 4.53 lookups per cycle of hashed traffic. Before the
+  timing round the hit latency was 9 and hashed traffic reached 4.30.
+* The two protocol models, ``model/stlb_messages.m`` and
+  ``model/stlb_pipeline.m``. Their runs and what they leave out are in *Fill,
+  invalidation and block protocol*, section Models.
+* A probe of ``stlb_top`` alone in the simulator, on the same RTL, which
+  measured the reset edges given in the interface specification and the
+  stations of a page invalidation.
+
+No clock tree, hold repair, detailed routing, DRC, LVS or full sign-off has
+been run, and the power grid of the top has not been checked.
+
+Open items
+----------
+
+These are still open between the RTL, the models and the layout. Where the
+RTL and a model differ, the specification follows the RTL until the owners
+settle it.
+
+#. A tag or data injection is given to the next 4 KB fill that the sequencer
+   sends with caching allowed. When the slice then writes nothing (the miss
+   entry was marked, or an entry already matched), no word is injected and
+   ``STATUS.inject_armed`` still falls. The interface specification states
+   this. The reference model keeps the injection armed in that case.
+#. The reference model writes an uncorrectable tag word invalid only in a
+   global sweep. The RTL does so in every page invalidation and every sweep
+   that reads the word, which the interface specification follows.
+#. The sweeps take about 3,070 cycles with ``walk_fill_ready`` low, so every
+   miss in the block waits that long. The specification sets no bound.
+#. The top misses timing at placement by 210 ps (top_place_07, after the
+   timing round), of which the worst functional path is the sequencer's
+   acknowledge at -126 ps and the maintenance bus to the east slices at
+   -58 ps. The slice port budgets do not yet match what the slice uses (above).
+#. The message model has not finished a run with two shootdowns, so a block
+   after a block and a block that meets a stale entry left by an earlier one
+   are unchecked there (*Fill, invalidation and block protocol*, section
+   Models).
+#. The bench fails at power-up in the four-state simulator ("processes wake
+   each other without end at time 0") on the RTL with the registered reset,
+   while Verilator passes. The four-state check of the control outputs after
+   reset is therefore not run.
