@@ -87,8 +87,16 @@ def main():
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, capture_output=True, text=True)
     verdict = [line for line in result.stdout.splitlines() if "Verdict" in line]
     print(verdict[-1] if verdict else result.stdout[-2000:])
-    print(f"EQUIVALENCE {'PASS' if result.returncode == 0 else 'FAIL'}: {top} exit {result.returncode}")
-    return 0 if result.returncode == 0 else 1
+
+    # A miss may stand while signoff/pending lists it, and a listed item that passes must leave the list
+    key = f"equivalence_{level}"
+    pending = (ROOT / "signoff" / "pending").read_text().split("\n")
+    listed = any(line.split()[:1] == [key] for line in pending)
+    if result.returncode == 0:
+        print(f"EQUIVALENCE {'FAIL' if listed else 'PASS'}: {top} proved" + (f", but {key} is still listed in signoff/pending" if listed else ""))
+        return 1 if listed else 0
+    print(f"EQUIVALENCE {'OPEN' if listed else 'FAIL'}: {top} exit {result.returncode}" + (f", listed as {key} in signoff/pending" if listed else ""))
+    return 0 if listed else 1
 
 
 if __name__ == "__main__":
