@@ -42,11 +42,17 @@ puts $summary "setup_tns_ps [format %.1f [total_negative_slack -max]]"
 puts $summary "hold_worst_slack_ps [format %.1f [worst_slack -min]]"
 
 # Congestion and timing on global routes, after the database is saved
+# The router writes the congestion report only where it finds congestion.
+file delete $reports/3_place_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
 estimate_parasitics -global_routing
 puts $summary "routed_setup_worst_slack_ps [format %.1f [worst_slack -max]]"
-set congestion [open $reports/3_place_congestion.rpt]
-puts $summary "congested_gcells [regexp -all -line {^violation type} [read $congestion]]"
-close $congestion
+set congested 0
+if {[file exists $reports/3_place_congestion.rpt]} {
+  set congestion [open $reports/3_place_congestion.rpt]
+  set congested [regexp -all -line {^violation type} [read $congestion]]
+  close $congestion
+}
+puts $summary "congested_gcells $congested"
 close $summary
 report_design_area >> $reports/3_place_summary.rpt
