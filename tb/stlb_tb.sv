@@ -430,6 +430,7 @@ module stlb_tb;
   longint walk_count = 0;
   longint walk_total = 0;
   int walks_by_vpn [longint];
+  longint fill_edge_by_vpn [longint];
   longint inject_fills_left = 0;
 
   // -------------------------------------------------------------------------
@@ -530,6 +531,7 @@ module stlb_tb;
   logic previous_rst_n = 1'b0;
   longint init_done_edge = NEVER;
   longint init_ready_edge = NEVER;
+  bit axi_leaves_reset = 1'b0;
 
   // -------------------------------------------------------------------------
   // drive, at the falling edge
@@ -702,8 +704,10 @@ module stlb_tb;
   endfunction
 
   // Edge e0 is the first to sample rst_n low and may still transfer. The
-  // clk handshakes are low after e0, the AXI ones after e0 + 2, and the
-  // three input ports come out of the init sweep after r + 256 but by r + 264.
+  // block registers rst_n once, so the clk handshakes are low after e0 but
+  // the AXI ones only after e0 + 1. The AXI slave leaves reset at edge r + 2,
+  // and the three input ports come out of the init sweep after r + 256 but
+  // by r + 264.
   function automatic void check_reset_outputs();
     bit ready_seen;
     bit ready_all;
@@ -720,9 +724,21 @@ module stlb_tb;
         if (sd_ack_valid !== 1'b0) fail("sd_ack_valid not low in reset");
         if (axi_clk_phase !== 1'b0) fail("axi_clk_phase not low in rst_n");
       end
-      if (rst_low_count >= 4 && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      if (rst_low_count >= 3 && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
         fail("AXI handshake output not low in rst_n");
-    end else if (release_edge != NEVER && init_ready_edge == NEVER) begin
+      return;
+    end
+    if (release_edge == NEVER) return;
+
+    // AXI slave after rst_n
+    if (cycle <= release_edge + 2 && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      fail($sformatf("AXI handshake output high after edge %0d, before the slave leaves reset at r + 2", cycle - 1));
+    if (cycle == release_edge + 2) axi_leaves_reset = s_axi_aresetn;
+    if (cycle == release_edge + 3 && axi_leaves_reset && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+      fail("AXI ready outputs not high after edge r + 2");
+
+    // init sweep
+    if (init_ready_edge == NEVER) begin
       ready_seen = 1'b0;
       ready_all = 1'b1;
       for (int c = 0; c < CORES; c++) begin
@@ -960,6 +976,7 @@ module stlb_tb;
       end
       walk = walks[index];
       walks.delete(index);
+      fill_edge_by_vpn[longint'(walk.request.vpn)] = cycle;
       if (walk.fill.fault)
         fault_fill_edge[context_key(walk.request.asid, walk.request.eid, walk.request.vpn)] = cycle;
       if (walk.fill.enclave && !walk.fill.fault) note_enclave_fill(walk.fill.ppn);
@@ -1547,6 +1564,7 @@ module stlb_tb;
     completion_t completion;
     logic [ASID_W-1:0] asid;
     logic [VPN_W-1:0] vpn;
+    logic [VPN_W-1:0] small_page;
     logic [VPN_W-1:0] large_base;
     logic [PPN_W-1:0] ppn;
     logic [26:0] region;
@@ -1559,7 +1577,8 @@ module stlb_tb;
     measure_latency = 1'b1;
 
     // 4 KB hit
-    vpn = small_vpn(3, 17);
+    small_page = small_vpn(3, 17);
+    vpn = small_page;
     ppn = random_ppn(1'b0);
     map_small(asid, vpn, ppn, 5'b00111, 1'b0);
     lookup(0, vpn, asid, 8'd0, completion);
@@ -1614,7 +1633,7 @@ module stlb_tb;
     end
 
     // address invalidation with one copy
-    vpn = small_vpn(3, 17);
+    vpn = small_page;
     seq = send_shootdown(SD_INV_PAGE, 8'd0, asid, vpn, 1, 0);
     wait_shootdown(seq);
     walks_before = walks_of(vpn);
@@ -1926,6 +1945,121 @@ module stlb_tb;
         end
       end
     end
+
+    race_block_victim();
+  endtask
+
+  // A block of enclave page A while the fill of X, another enclave page of
+  // A's full reverse set, makes A the reverse victim. Four fills to A's slice
+  // go just before X's, so that A's location invalidation waits for a credit.
+  task automatic race_block_victim();
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [EID_W-1:0] eid;
+    logic [VPN_W-1:0] pages [REVERSE_WAYS];
+    logic [VPN_W-1:0] busy [4];
+    logic [VPN_W-1:0] victim;
+    logic [VPN_W-1:0] vpn;
+    logic [PPN_W-1:0] ppn;
+    logic [PPN_W-1:0] victim_ppn;
+    logic [AXI_DATA_W-1:0] evictions;
+    logic [AXI_DATA_W-1:0] evictions_after;
+    logic [7:0] reverse_set;
+    longint tags [$];
+    longint fill_tag;
+    longint seq;
+    longint fill_start;
+    longint block_edge;
+    int index;
+    int way;
+    int slice;
+    int other_slice;
+    int walks_before;
+    int distance;
+    int before_handover;
+    int after_handover;
+
+    asid = 16'h0044;
+    eid = 8'd7;
+    reverse_set = 8'h01;
+    before_handover = 0;
+    after_handover = 0;
+    for (int offset = -6; offset <= 24; offset++) begin
+      index = offset + 6;
+      while (reverse_set_count.exists(int'(reverse_set))) reverse_set++;
+
+      // Fill a fresh reverse set one page at a time, so page p takes way p.
+      // The victim pointer is shared by all sets and steps once per
+      // eviction, so the eviction count names the way that X will evict.
+      for (int p = 0; p < REVERSE_WAYS; p++) begin
+        pages[p] = small_vpn((index + p) % BANKS, 64 + 2 * index + p / 8);
+        ppn = {20'(32'h9_0000 + index * 32 + p), reverse_set};
+        map_small(asid, pages[p], ppn, 5'b00011, 1'b1);
+        lookup(p % 4, pages[p], asid, eid, completion);
+        expect_hit(completion, ppn, "enclave page of a reverse set");
+        step(8);
+      end
+      read_register(REG_COUNT_REVERSE_EVICTIONS, evictions);
+      way = int'(evictions % REVERSE_WAYS);
+      victim = pages[way];
+      victim_ppn = {20'(32'h9_0000 + index * 32 + way), reverse_set};
+      slice = bank_of(victim) / 2;
+      other_slice = (slice + 1 + index % 3) % SLICES;
+
+      // walks of the four fills and of X held together
+      walk_manual = 1'b1;
+      tags.delete();
+      for (int b = 0; b < 4; b++) begin
+        busy[b] = small_vpn(2 * slice + b % 2, 128 + index);
+        map_small(asid, busy[b], random_ppn(1'b0), 5'b00011, 1'b0);
+        tags.push_back(issue(b, busy[b], asid, 8'd0, 3'b001, 1'b0, 0));
+      end
+      vpn = small_vpn(2 * other_slice + index % 2, 128 + index);
+      ppn = {20'(32'h9_8000 + index), reverse_set};
+      map_small(asid, vpn, ppn, 5'b00011, 1'b1);
+      fill_tag = issue(4, vpn, asid, eid, 3'b001, 1'b0, 0);
+      for (int b = 0; b < 4; b++) wait_walk(busy[b]);
+      wait_walk(vpn);
+      walk_manual = 1'b0;
+
+      // X's fill is planned at fill_start + 4, the block at offset from it,
+      // and A is looked up on every cycle from the block's request on
+      fill_start = cycle + 8;
+      block_edge = fill_start + 4 + offset;
+      for (int b = 0; b < 4; b++) release_walks(busy[b], fill_start);
+      release_walks(vpn, fill_start + 4);
+      seq = send_shootdown(SD_BLOCK, 8'd0, 16'd0, 36'(victim_ppn), -1, int'(block_edge - cycle));
+      remap(page_key(1'b0, 1'b0, asid, victim), 1'b0, '0, '0, seq);
+      for (int n = 0; n < 48; n++) tags.push_back(issue(5, victim, asid, eid, 3'b001, 1'b0, int'(block_edge - cycle) + n));
+
+      wait_lookup(fill_tag, completion);
+      expect_hit(completion, ppn, "fill that evicts a reverse entry");
+      foreach (tags[t]) wait_lookup(tags[t], completion);
+      wait_shootdown(seq);
+      wait_idle(2000);
+      walks_before = walks_of(victim);
+      lookup(6, victim, asid, eid, completion);
+      expect_status(completion, STATUS_FAULT, "reverse victim after its block");
+      if (walks_of(victim) != walks_before + 1) fail("reverse victim still cached after its block");
+
+      // A block that reads the set first removes A's entry and leaves a free
+      // way for X. A later block finds no entry of A and counts nothing, as
+      // A's copy goes with the victim's own location invalidation.
+      step(64);
+      read_register(REG_COUNT_REVERSE_EVICTIONS, evictions_after);
+      distance = int'(shootdowns[seq].accepted - fill_edge_by_vpn[longint'(vpn)]);
+      if (evictions_after == evictions) before_handover++;
+      else after_handover++;
+      if (shootdown_removed[seq] != ((evictions_after == evictions) ? 1 : 0))
+        fail($sformatf("block of a reverse victim removed %0d with %0d evictions", shootdown_removed[seq],
+                       evictions_after - evictions));
+      $display("NOTE victim block at X's fill %0d: evictions %0d, removed %0d, acknowledged after %0d cycles",
+               distance, evictions_after - evictions, shootdown_removed[seq],
+               shootdowns[seq].ack_seen - shootdowns[seq].accepted - 1);
+    end
+    if (before_handover < 6 || after_handover < 10)
+      fail($sformatf("victim sweep has %0d blocks before the handover and %0d after, needs 6 and 10",
+                     before_handover, after_handover));
   endtask
 
   // -------------------------------------------------------------------------
