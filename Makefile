@@ -120,8 +120,8 @@ ci-model-tests:
 	$(PYTHON) -m unittest discover -s tests
 
 ci-function:
-	$(SIGNOFF) run signoff/stlb_slice.toml --only lock,design,bench,mutants --out build/ci/slice_function
-	$(SIGNOFF) run signoff/stlb_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+	$(SIGNOFF) run signoff/stlb_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice_function
+	$(SIGNOFF) run signoff/stlb_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 ci-flow: slice slice-views top
 
