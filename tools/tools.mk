@@ -7,3 +7,11 @@ PNR := laypnr
 PNR_RUN = $(PNR) -no_splash -threads 4 -exit
 
 TOOL_VERSIONS = $(shell $(SYNTH) --version | head -1) / $(shell $(PNR) -version | tail -1)
+
+# Simulator command lines of the project's checks. The check scripts fill in
+# {top}, {files} (a file list) and {plusargs}.
+SIM := poppy
+SIM_THREADS ?= 2
+SIM_RTL = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top {top} -f {files} {plusargs}
+# Netlists run from X on the kit's cell models, without their specify blocks
+SIM_NETLIST = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top {top} -f {files} {plusargs}
