@@ -11,6 +11,7 @@ IMAGE_TOOL ?= openroad
 STAMP := $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
+include flow/checks.mk
 include flow/slice/slice.mk
 include $(wildcard flow/top/top.mk)
 include model/model.mk
@@ -125,7 +126,7 @@ ci-function:
 
 ci-flow: slice slice-views top
 
-ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level))
+ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level)) ci-own-checks
 
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow
 	$(SIGNOFF) run signoff/stlb_$*.toml --early build/stlb_$*/$(LAST_STAGE).def --out build/ci/$*_early
@@ -153,3 +154,8 @@ runs/images/stlb_top_congestion.png: build/stlb_top/3_place_congestion.png
 $(RUN_IMAGES):
 	@mkdir -p $(@D)
 	convert $< -resize 700x700 -strip -colors 64 PNG8:$@
+
+# The project's own checks on the last stage of both levels
+.PHONY: ci-own-checks
+ci-own-checks: ci-flow
+	$(MAKE) checks

@@ -1010,7 +1010,9 @@ settle it.
    after a block and a block that meets a stale entry left by an earlier one
    are unchecked there (*Fill, invalidation and block protocol*, section
    Models).
-#. The bench fails at power-up in the four-state simulator ("processes wake
-   each other without end at time 0") on the RTL with the registered reset,
-   while Verilator passes. The four-state check of the control outputs after
-   reset is therefore not run.
+#. The placed top netlist leaves 32 of the 40 ``scan_out`` bits unknown after
+   reset in the four-state check (``make check-four-state-netlist``), because
+   those chains end on enable flops that have no reset. The RTL passes the same
+   check. The earlier stop of the four-state simulator at time 0 came from its
+   default time precision, which rounded the bench's 0.45 ns half period to
+   zero, and not from the design.
