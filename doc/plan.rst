@@ -546,7 +546,11 @@ straight to a die port 460 um away, missed the port budget by 250 to 291 ps
 (top_place_02 to top_place_06). They have no reset and belong to none of the
 top's own chains. The top's chains are stitched in layout, so the RTL ties
 ``scan_out[39:32]`` to 0. Every inferred clock gate takes ``scan_en`` as its
-test enable, and the slice does not read ``test_mode``.
+test enable. The stitch ends every chain of both levels on an AND with
+``test_mode``, so that ``scan_out`` is 0 outside the test modes, as the RTL's
+tie gives, and no chain's last flop (often one without reset) shows an unknown
+value at the ports after reset. This is the only use of ``test_mode`` in the
+slice.
 
 Hierarchy
 ---------
@@ -1010,9 +1014,3 @@ settle it.
    after a block and a block that meets a stale entry left by an earlier one
    are unchecked there (*Fill, invalidation and block protocol*, section
    Models).
-#. The placed top netlist leaves 32 of the 40 ``scan_out`` bits unknown after
-   reset in the four-state check (``make check-four-state-netlist``), because
-   those chains end on enable flops that have no reset. The RTL passes the same
-   check. The earlier stop of the four-state simulator at time 0 came from its
-   default time precision, which rounded the bench's 0.45 ns half period to
-   zero, and not from the design.

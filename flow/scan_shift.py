@@ -59,6 +59,9 @@ def next_stop(netlist, net, end_net):
                 stops.append(("stage", name, None, inversions))
             elif cell == "stlb_slice" and pin == "scan_in":
                 stops.append(("slice", name, bit, inversions))
+            # the gate that holds scan_out low outside test mode
+            elif pin == "A" and cell.startswith("AND2") and re.fullmatch(r"scan_out_[0-9]+_gate", name):
+                frontier.append((instance.pins["Y"][0], inversions))
             elif pin == "A" and re.match(r"(BUF|HB|assign$)", cell):
                 frontier.append((instance.pins["Y"][0], inversions))
             elif pin == "A" and cell.startswith("INV"):

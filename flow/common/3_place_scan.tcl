@@ -1,5 +1,7 @@
 # Scan chains stitched by location after a first global placement
 
+source flow/common/3_place_scan_gate.tcl
+
 set block [ord::get_db_block]
 if {![info exists scan_chains]} {
   set scan_chains 8
@@ -77,6 +79,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_input disconnect
     $scan_input connect $previous
     set previous [output_net $block $inst]
+    set last_flop $inst
   }
 
   # scan_out is tied low in the RTL: the port leaves that net, and the net's
@@ -101,7 +104,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect $previous
+  gate_scan_out $block "scan_out\[$port\]" $previous $last_flop
   lappend lengths [llength $ordered]
 }
 puts "scan: $count flops in $scan_chains chains of [join $lengths { }]"

@@ -54,9 +54,11 @@ proc prepare_stage {} {
   global platform
   set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
   read_sdc $::env(SDC_FILE)
-  # The layout is timed with the scan controls free, so that shift paths also
-  # get hold repair. The sign-off modes fix them by case analysis.
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  # The layout is timed with scan_en free, so that shift paths also get hold
+  # repair. test_mode stays at 0: it is static in every mode and only gates
+  # scan_out and the divider's clock gate, and left free it would make a false
+  # 900 ps path from its port to scan_out.
+  unset_case_analysis [get_ports scan_en]
   source $platform/setRC.tcl
 }
 

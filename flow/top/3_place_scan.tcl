@@ -1,5 +1,7 @@
 # Top scan chains, stitched by location after a first global placement
 
+source flow/common/3_place_scan_gate.tcl
+
 set block [ord::get_db_block]
 set scan_chains 8
 set scan_port_offset 32
@@ -57,6 +59,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_input disconnect
     $scan_input connect $previous
     set previous [output_net $block $inst]
+    set last_flop $inst
   }
 
   # The RTL ties scan_out low: the port leaves that net, and the tie cell
@@ -81,7 +84,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect $previous
+  gate_scan_out $block "scan_out\[$port\]" $previous $last_flop
   lappend lengths [llength $strip]
 }
 puts "scan: $count flops in $scan_chains chains of [join $lengths { }]"
