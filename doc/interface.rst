@@ -299,15 +299,15 @@ exactly one acknowledge, with its op.
    =====  ==========  ===================================  ==========================================  ============
    op     Name        Operands                             Effect                                      Bound
    =====  ==========  ===================================  ==========================================  ============
-   0      INV_PAGE    addr = vpn, asid                     4 KB entries of vpn with that ASID or       edge 11
+   0      INV_PAGE    addr = vpn, asid                     4 KB entries of vpn with that ASID or       edge 12
                                                            global, and 2 MB entries with that
                                                            ``vpn[35:9]`` and ASID or global, in every
                                                            slice. eid is ignored.
    1      INV_ASID    asid                                 every non-global entry of that ASID         none
    2      INV_EID     eid                                  every entry of that eid                     none
    3      INV_ALL     none                                 every entry                                 none
-   4      BLOCK       addr[27:0] = ppn of an enclave page  every enclave copy of that ppn              edge 10
-   5      REMOVE      as BLOCK                             as BLOCK                                    edge 10
+   4      BLOCK       addr[27:0] = ppn of an enclave page  every enclave copy of that ppn              edge 11
+   5      REMOVE      as BLOCK                             as BLOCK                                    edge 11
    6-15   none        none                                 no effect, acknowledged with removed 0      none
    =====  ==========  ===================================  ==========================================  ============
 
@@ -317,7 +317,7 @@ every core taking answers at once, and at most one copy per slice (for BLOCK
 and REMOVE, also no fill of that ppn in flight). Within it, ``sd_ack_valid`` is
 high after edge 9 for INV_PAGE and after edge 8 for BLOCK and REMOVE when no
 answer waits in the top's response queues or core buffers as the last slice
-acknowledges, and two edges later when one does. The specification's bound is
+acknowledges, and three edges later when one does. The specification's bound is
 12.
 
 ``removed`` counts the entries removed, saturating at 15: for INV_PAGE the 4 KB

@@ -297,8 +297,9 @@ matching way invalid in one cycle (each way is its own macro). Only the slice
 slice also writes invalid any way of that set whose tag word is uncorrectable,
 since that way may have held the page. Every slice also clears its matching
 large-page entries. When nothing contends the acknowledge leaves after edge
-9, or after edge 11 when answers wait at the top as the slices acknowledge
-(rule 6 under Races). The testbench measured 9 to 11 cycles.
+9, or after edge 12 when answers wait at the top as the slices acknowledge
+(rule 6 under Races). The testbench measures 9 cycles in ``test=latency``,
+where no answer waits.
 
 .. table:: Stations of a page invalidation
 
@@ -327,7 +328,7 @@ The slice writes that way invalid without reading it, sends no removal report,
 and acknowledges two edges after the command enters. The block's ``removed``
 count is the number of reverse entries found. With one copy per slice the
 acknowledge leaves after edge 8 (measured in ``test=latency``), or after edge
-10 when answers wait at the top as the slices acknowledge.
+11 when answers wait at the top as the slices acknowledge.
 
 .. table:: Stations of a block
 
@@ -430,12 +431,17 @@ the slice output register.
    answer leaves the slice, answers RETRY. Corrected-word write-backs do not
    count as writes here.
 #. When every slice has acknowledged a shootdown's commands, the sequencer
-   marks every answer then waiting in the top's response queues and core
-   response buffers, and holds the acknowledge until the marked answers have
-   been taken. These include every answer that left a slice before the writes.
-   For the page invalidation those left by edge 6, and an uncontended core has
-   taken them by edge 9, so the acknowledge rises after edge 11 at the latest,
-   within the bound of 12 cycles.
+   checks whether any answer was waiting in the top's response queues and core
+   response buffers in the cycle before. If one was, it marks every answer then
+   waiting and holds the acknowledge until the marked answers have been taken.
+   These include every answer that left a slice before the writes, because
+   the last slice report reaches the sequencer at least one cycle after such
+   an answer has entered the top. The waiting and marked flags come from
+   queues and buffers all along the band, so each is registered in its queue
+   and again in the sequencer, which sees the marks two cycles after the
+   strobe. For the page invalidation the answers left by edge 6, and an
+   uncontended core has taken them by edge 9, so the acknowledge rises after
+   edge 12 at the latest, within the bound of 12 cycles.
 #. A corrected-word write-back is dropped when its set and way was written
    since it was read, or is written in the same cycle.
 #. Cores must take answers without waiting for a shootdown acknowledge. Rule 6

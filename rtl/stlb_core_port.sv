@@ -44,8 +44,8 @@ module stlb_core_port
   logic queue_valid;
   logic [1:0] queue_occupancy_next;
   logic [3:0] slots_used;
-  logic [3:0] slots_kept;
-  logic [3:0] slots_after_take;
+  logic [3:0] slots_up;
+  logic [3:0] slots_down;
   logic slot_free;
   logic response_taken;
 
@@ -103,20 +103,32 @@ module stlb_core_port
 
   // response slots
   assign response_taken = rsp_valid && rsp_ready;
-  assign slots_kept = slots_used + 4'(lookup_taken);
-  assign slots_after_take = slots_kept - 4'd1;
 
-  // rsp_ready arrives late from the core, so both outcomes are computed first.
+  // rsp_ready arrives late from the core and lookup_taken from the crossbar's
+  // grant, so every outcome is computed from the count first and they only
+  // pick one.
+  assign slots_up = slots_used + 4'd1;
+  assign slots_down = slots_used - 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slots_used <= '0;
       slot_free <= 1'b0;
-    end else if (response_taken) begin
-      slots_used <= slots_after_take;
-      slot_free <= slots_after_take < 4'(SLOTS);
     end else begin
-      slots_used <= slots_kept;
-      slot_free <= slots_kept < 4'(SLOTS);
+      case ({lookup_taken, response_taken})
+        2'b10: begin
+          slots_used <= slots_up;
+          slot_free <= slots_used < 4'(SLOTS - 1);
+        end
+        2'b01: begin
+          slots_used <= slots_down;
+          slot_free <= slots_used < 4'(SLOTS + 1);
+        end
+        default: begin
+          slots_used <= slots_used;
+          slot_free <= slots_used < 4'(SLOTS);
+        end
+      endcase
     end
   end
 

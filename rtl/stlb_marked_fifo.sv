@@ -2,6 +2,11 @@
 // A mark strobe marks every word held or pushed in that cycle, and the
 // marked output stays high until the last marked word has been popped, which
 // lets an invalidation wait for every older response without counting them.
+// The pop comes late from the per-core arbiters at the other end of the band,
+// so every next state is worked out for both values of pop first, and pop
+// only picks one. The marked output is a register of its own, loaded with the
+// value that the entry marks will have after the edge, so the wide OR of the
+// marks stays inside the queue.
 module stlb_marked_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
@@ -28,94 +33,139 @@ module stlb_marked_fifo #(
   logic [STORE-1:0] slot_mark;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer_step;
+  logic [POINTER_W-1:0] read_pointer_step;
   logic [COUNT_W-1:0] stored;
-  logic refill;
-  logic from_storage;
-  logic bypass;
-  logic store_push;
-  logic incoming_mark;
+  logic [COUNT_W-1:0] stored_up;
+  logic [COUNT_W-1:0] stored_down;
+  logic [WIDTH-1:0] storage_head;
+  logic storage_head_mark;
 
-  function automatic logic [POINTER_W-1:0] next_pointer(input logic [POINTER_W-1:0] pointer);
-    if (pointer == POINTER_W'(STORE - 1)) begin
-      return '0;
-    end
-    return pointer + POINTER_W'(1);
-  endfunction
+  assign storage_head = storage[read_pointer];
+  assign stored_up = stored + COUNT_W'(1);
+  assign stored_down = stored - COUNT_W'(1);
+  assign storage_head_mark = slot_mark[read_pointer];
+  assign write_pointer_step = (write_pointer == POINTER_W'(STORE - 1)) ? '0 : write_pointer + POINTER_W'(1);
+  assign read_pointer_step = (read_pointer == POINTER_W'(STORE - 1)) ? '0 : read_pointer + POINTER_W'(1);
 
-  assign refill = pop || !head_valid;
-  assign from_storage = refill && (stored != '0);
-  assign bypass = refill && (stored == '0) && push;
-  assign store_push = push && !bypass;
-  assign incoming_mark = push_mark || mark_all;
+  // next state without and with a pop
+  // The marks are worked out here without the mark strobe, which is added
+  // last because it also comes from far away.
+  (* keep *) logic [1:0] next_head_valid;
+  (* keep *) logic [1:0] next_head_mark;
+  // The candidates are kept as nets, so that pop stays the last select of
+  // each register and does not move into the storage read or the counts.
+  (* keep *) logic [1:0][WIDTH-1:0] next_head_data;
+  logic [1:0] next_store_push;
+  logic [1:0] next_from_storage;
+  (* keep *) logic [1:0][COUNT_W-1:0] next_stored;
+  (* keep *) logic [1:0][STORE-1:0] next_slot_valid;
+  (* keep *) logic [1:0][STORE-1:0] next_slot_mark;
 
-  // head word
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_mark <= 1'b0;
-    end else if (refill) begin
-      head_valid <= from_storage || push;
-      if (from_storage) begin
-        head_mark <= slot_mark[read_pointer] || mark_all;
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+    logic refill;
+    logic from_storage;
+    logic bypass;
+    logic store_push;
+
+    assign refill = (outcome == 1) || !head_valid;
+    assign from_storage = refill && (stored != '0);
+    assign bypass = refill && (stored == '0) && push;
+    assign store_push = push && !bypass;
+
+    assign next_store_push[outcome] = store_push;
+    assign next_from_storage[outcome] = from_storage;
+    assign next_stored[outcome] = (store_push == from_storage) ? stored : store_push ? stored_up : stored_down;
+
+    always_comb begin
+      if (!refill) begin
+        next_head_valid[outcome] = head_valid;
+        next_head_mark[outcome] = head_mark;
+        next_head_data[outcome] = head_data;
+      end else if (from_storage) begin
+        next_head_valid[outcome] = 1'b1;
+        next_head_mark[outcome] = storage_head_mark;
+        next_head_data[outcome] = storage_head;
       end else begin
-        head_mark <= push && incoming_mark;
+        next_head_valid[outcome] = push;
+        next_head_mark[outcome] = push && push_mark;
+        next_head_data[outcome] = push_data;
       end
-    end else if (mark_all) begin
-      head_mark <= 1'b1;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (from_storage) begin
-      head_data <= storage[read_pointer];
-    end else if (bypass) begin
-      head_data <= push_data;
-    end
-  end
-
-  // storage ring
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      storage[write_pointer] <= push_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      stored <= '0;
-    end else begin
-      if (store_push) begin
-        write_pointer <= next_pointer(write_pointer);
-      end
-      if (from_storage) begin
-        read_pointer <= next_pointer(read_pointer);
-      end
-      stored <= stored + COUNT_W'(store_push) - COUNT_W'(from_storage);
-    end
-  end
-
-  // A slot's mark is cleared when the slot is read, so only held words can be marked.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      slot_mark <= '0;
-    end else begin
+    // A slot's mark is cleared when the slot is read, so only held words can be marked.
+    always_comb begin
       for (int slot = 0; slot < STORE; slot++) begin
         if (store_push && write_pointer == POINTER_W'(slot)) begin
-          slot_valid[slot] <= 1'b1;
-          slot_mark[slot] <= incoming_mark;
+          next_slot_valid[outcome][slot] = 1'b1;
+          next_slot_mark[outcome][slot] = push_mark;
         end else if (from_storage && read_pointer == POINTER_W'(slot)) begin
-          slot_valid[slot] <= 1'b0;
-          slot_mark[slot] <= 1'b0;
-        end else if (mark_all && slot_valid[slot]) begin
-          slot_mark[slot] <= 1'b1;
+          next_slot_valid[outcome][slot] = 1'b0;
+          next_slot_mark[outcome][slot] = 1'b0;
+        end else begin
+          next_slot_valid[outcome][slot] = slot_valid[slot];
+          next_slot_mark[outcome][slot] = slot_mark[slot];
         end
       end
     end
   end
 
-  assign marked = (head_valid && head_mark) || (slot_mark != '0);
+  // Marks after the edge: a pop takes the head word's mark away and a push
+  // adds its own, so pop and push pass through one gate each. Under the strobe
+  // every word held after the edge is marked.
+  logic slots_marked;
+  logic marked_after;
+  logic held_after;
+
+  assign slots_marked = slot_mark != '0;
+  assign marked_after = (pop ? slots_marked : marked) || (push && push_mark);
+  assign held_after = (!pop && head_valid) || (stored != '0) || push;
+
+  // state, picked by pop, with the mark strobe applied last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_mark <= 1'b0;
+      marked <= 1'b0;
+      stored <= '0;
+      slot_valid <= '0;
+      slot_mark <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      head_valid <= next_head_valid[pop];
+      stored <= next_stored[pop];
+      slot_valid <= next_slot_valid[pop];
+      if (mark_all) begin
+        head_mark <= next_head_valid[pop];
+        slot_mark <= next_slot_valid[pop];
+        marked <= held_after;
+      end else begin
+        head_mark <= next_head_mark[pop];
+        slot_mark <= next_slot_mark[pop];
+        marked <= marked_after;
+      end
+      if (next_store_push[pop]) begin
+        write_pointer <= write_pointer_step;
+      end
+      if (next_from_storage[pop]) begin
+        read_pointer <= read_pointer_step;
+      end
+    end
+  end
+
+  // The head word is loaded in every cycle, so that pop only selects it.
+  always_ff @(posedge clk) begin
+    head_data <= next_head_data[pop];
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_store_push[pop]) begin
+      storage[write_pointer] <= push_data;
+    end
+  end
+
+  marked_register : assert property (@(posedge clk) disable iff (!rst_n)
+    marked == ((head_valid && head_mark) || slot_mark != '0));
 
 endmodule

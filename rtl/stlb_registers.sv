@@ -166,16 +166,20 @@ module stlb_registers
       data_held <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
     end else begin
       write_held <= (write_held || address_take) && !write_fire;
       data_held <= (data_held || data_take) && !write_fire;
       if (write_fire) begin
         s_axi_bvalid <= 1'b1;
+        s_axi_bresp <= (write_known && !write_refused) ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
       if (s_axi_arvalid && s_axi_arready) begin
         s_axi_rvalid <= 1'b1;
+        s_axi_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
@@ -190,12 +194,8 @@ module stlb_registers
       held_data <= s_axi_wdata;
       held_strobe <= s_axi_wstrb;
     end
-    if (write_fire) begin
-      s_axi_bresp <= (write_known && !write_refused) ? RESP_OKAY : RESP_SLVERR;
-    end
     if (s_axi_arvalid && s_axi_arready) begin
       s_axi_rdata <= read_value;
-      s_axi_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

@@ -37,8 +37,11 @@ module stlb_request_xbar
     logic spare_valid;
     logic [LOOKUP_W-1:0] spare_data;
     logic [4:0] credits;
-    logic [4:0] credits_next;
     logic credit_available;
+    logic credits_nonzero;
+    logic credits_not_one;
+    logic [4:0] credits_up;
+    logic [4:0] credits_down;
     logic [LOOKUP_W-1:0] selected;
 
     for (genvar core = 0; core < 8; core++) begin : g_request
@@ -100,17 +103,34 @@ module stlb_request_xbar
     end
 
     // credits
-    assign credits_next = credits - 5'(load[bank]) + 5'(credit_return[bank]);
+    // The returned credit and this cycle's grant both come late, from the
+    // response queues and the arbiter, so they only pick among flags of the count.
+    assign credits_up = credits + 5'd1;
+    assign credits_down = credits - 5'd1;
+    assign credits_nonzero = credits != '0;
+    assign credits_not_one = credits != 5'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits <= 5'(CREDITS);
         credit_available <= 1'b1;
       end else begin
-        credits <= credits_next;
-        credit_available <= credits_next != '0;
+        if (load[bank] == credit_return[bank]) begin
+          credits <= credits;
+        end else if (load[bank]) begin
+          credits <= credits_down;
+        end else begin
+          credits <= credits_up;
+        end
+        if (credit_return[bank]) begin
+          credit_available <= !load[bank] || credits_nonzero;
+        end else begin
+          credit_available <= load[bank] ? credits_not_one : credits_nonzero;
+        end
       end
     end
+
+    credit_flag : assert property (@(posedge clk) disable iff (!rst_n) credit_available == (credits != '0));
 
     credit_bound : assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(CREDITS));
     spare_order : assert property (@(posedge clk) disable iff (!rst_n) spare_valid |-> lookup_valid[bank]);

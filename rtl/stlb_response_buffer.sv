@@ -3,6 +3,8 @@
 // which arrives late, so every next state is worked out for both values of pop
 // and pop only picks one of the two. A mark strobe marks every word held or
 // pushed in that cycle, and marked stays high until the last marked word is gone.
+// Marked is a register loaded with the value that the marks will have after
+// the edge, so the OR of the marks stays inside the buffer.
 module stlb_response_buffer #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
@@ -31,27 +33,31 @@ module stlb_response_buffer #(
   logic [POINTER_W-1:0] write_pointer_step;
   logic [POINTER_W-1:0] read_pointer_step;
   logic [COUNT_W-1:0] stored;
+  logic [COUNT_W-1:0] stored_up;
+  logic [COUNT_W-1:0] stored_down;
   logic head_mark;
-  logic incoming_mark;
   logic [WIDTH-1:0] storage_head;
   logic storage_head_mark;
 
-  assign incoming_mark = push_mark || mark_all;
   assign storage_head = storage[read_pointer];
+  assign stored_up = stored + COUNT_W'(1);
+  assign stored_down = stored - COUNT_W'(1);
   assign storage_head_mark = slot_mark[read_pointer];
   assign write_pointer_step = (write_pointer == POINTER_W'(STORE - 1)) ? '0 : write_pointer + POINTER_W'(1);
   assign read_pointer_step = (read_pointer == POINTER_W'(STORE - 1)) ? '0 : read_pointer + POINTER_W'(1);
 
   // next state without and with a pop
-  logic [1:0] next_head_valid;
-  logic [1:0] next_head_mark;
-  logic [1:0][WIDTH-1:0] next_head_data;
-  logic [1:0] next_head_load;
+  // The marks are worked out here without the mark strobe, which is added last.
+  (* keep *) logic [1:0] next_head_valid;
+  (* keep *) logic [1:0] next_head_mark;
+  // The candidates are kept as nets, so that pop stays the last select of
+  // each register and does not move into the storage read or the counts.
+  (* keep *) logic [1:0][WIDTH-1:0] next_head_data;
   logic [1:0] next_store_push;
   logic [1:0] next_from_storage;
-  logic [1:0][COUNT_W-1:0] next_stored;
-  logic [1:0][STORE-1:0] next_slot_valid;
-  logic [1:0][STORE-1:0] next_slot_mark;
+  (* keep *) logic [1:0][COUNT_W-1:0] next_stored;
+  (* keep *) logic [1:0][STORE-1:0] next_slot_valid;
+  (* keep *) logic [1:0][STORE-1:0] next_slot_mark;
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
     logic refill;
@@ -64,23 +70,22 @@ module stlb_response_buffer #(
     assign bypass = refill && (stored == '0) && push;
     assign store_push = push && !bypass;
 
-    assign next_head_load[outcome] = from_storage || bypass;
     assign next_store_push[outcome] = store_push;
     assign next_from_storage[outcome] = from_storage;
-    assign next_stored[outcome] = stored + COUNT_W'(store_push) - COUNT_W'(from_storage);
+    assign next_stored[outcome] = (store_push == from_storage) ? stored : store_push ? stored_up : stored_down;
 
     always_comb begin
       if (!refill) begin
         next_head_valid[outcome] = head_valid;
-        next_head_mark[outcome] = head_mark || mark_all;
+        next_head_mark[outcome] = head_mark;
         next_head_data[outcome] = head_data;
       end else if (from_storage) begin
         next_head_valid[outcome] = 1'b1;
-        next_head_mark[outcome] = storage_head_mark || mark_all;
+        next_head_mark[outcome] = storage_head_mark;
         next_head_data[outcome] = storage_head;
       end else begin
         next_head_valid[outcome] = push;
-        next_head_mark[outcome] = push && incoming_mark;
+        next_head_mark[outcome] = push && push_mark;
         next_head_data[outcome] = push_data;
       end
     end
@@ -90,23 +95,35 @@ module stlb_response_buffer #(
       for (int slot = 0; slot < STORE; slot++) begin
         if (store_push && write_pointer == POINTER_W'(slot)) begin
           next_slot_valid[outcome][slot] = 1'b1;
-          next_slot_mark[outcome][slot] = incoming_mark;
+          next_slot_mark[outcome][slot] = push_mark;
         end else if (from_storage && read_pointer == POINTER_W'(slot)) begin
           next_slot_valid[outcome][slot] = 1'b0;
           next_slot_mark[outcome][slot] = 1'b0;
         end else begin
           next_slot_valid[outcome][slot] = slot_valid[slot];
-          next_slot_mark[outcome][slot] = slot_mark[slot] || (mark_all && slot_valid[slot]);
+          next_slot_mark[outcome][slot] = slot_mark[slot];
         end
       end
     end
   end
 
-  // state, picked by pop
+  // Marks after the edge: a pop takes the head word's mark away and a push
+  // adds its own, so pop and push pass through one gate each. Under the strobe
+  // every word held after the edge is marked.
+  logic slots_marked;
+  logic marked_after;
+  logic held_after;
+
+  assign slots_marked = slot_mark != '0;
+  assign marked_after = (pop ? slots_marked : marked) || (push && push_mark);
+  assign held_after = (!pop && head_valid) || (stored != '0) || push;
+
+  // state, picked by pop, with the mark strobe applied last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_mark <= 1'b0;
+      marked <= 1'b0;
       stored <= '0;
       slot_valid <= '0;
       slot_mark <= '0;
@@ -114,10 +131,17 @@ module stlb_response_buffer #(
       read_pointer <= '0;
     end else begin
       head_valid <= next_head_valid[pop];
-      head_mark <= next_head_mark[pop];
       stored <= next_stored[pop];
       slot_valid <= next_slot_valid[pop];
-      slot_mark <= next_slot_mark[pop];
+      if (mark_all) begin
+        head_mark <= next_head_valid[pop];
+        slot_mark <= next_slot_valid[pop];
+        marked <= held_after;
+      end else begin
+        head_mark <= next_head_mark[pop];
+        slot_mark <= next_slot_mark[pop];
+        marked <= marked_after;
+      end
       if (next_store_push[pop]) begin
         write_pointer <= write_pointer_step;
       end
@@ -127,10 +151,9 @@ module stlb_response_buffer #(
     end
   end
 
+  // The head word is loaded in every cycle, so that pop only selects it.
   always_ff @(posedge clk) begin
-    if (next_head_load[pop]) begin
-      head_data <= next_head_data[pop];
-    end
+    head_data <= next_head_data[pop];
   end
 
   always_ff @(posedge clk) begin
@@ -139,6 +162,7 @@ module stlb_response_buffer #(
     end
   end
 
-  assign marked = (head_valid && head_mark) || (slot_mark != '0);
+  marked_register : assert property (@(posedge clk) disable iff (!rst_n)
+    marked == ((head_valid && head_mark) || slot_mark != '0));
 
 endmodule

@@ -26,9 +26,10 @@ module stlb_response_xbar
 
   localparam int QUEUE_DEPTH = 16;
 
-  // The queue keeps the core and the response without its bank field, which
-  // the top writes from the queue index.
-  localparam int QUEUE_W = CORE_W + RSP_W - 3;
+  // The queue keeps the response without its bank field, which the top writes
+  // from the queue index, and its core decoded to one bit per core, so that
+  // the arbiters' requests come straight from the head register.
+  localparam int QUEUE_W = 8 + RSP_W - 3;
 
   logic [7:0] head_valid;
   logic [7:0][QUEUE_W-1:0] head_data;
@@ -45,7 +46,7 @@ module stlb_response_xbar
       .clk(clk),
       .rst_n(rst_n),
       .push(response_valid[bank]),
-      .push_data({response_data[bank][RESPONSE_W-1 -: CORE_W], response_data[bank][RSP_W-4:0]}),
+      .push_data({8'(1) << response_data[bank][RESPONSE_W-1 -: CORE_W], response_data[bank][RSP_W-4:0]}),
       .push_mark(1'b0),
       .pop(pop[bank]),
       .mark_all(mark_all),
@@ -65,7 +66,7 @@ module stlb_response_xbar
     logic selected_mark;
 
     for (genvar bank = 0; bank < 8; bank++) begin : g_request
-      assign request[bank] = head_valid[bank] && head_data[bank][QUEUE_W-1 -: CORE_W] == CORE_W'(core);
+      assign request[bank] = head_valid[bank] && head_data[bank][RSP_W-3+core];
     end
 
     stlb_round_robin #(

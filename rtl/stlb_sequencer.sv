@@ -5,7 +5,8 @@
 // invalidates every location found, and stays remembered until the walks
 // outstanding at that time have been sent their fills, which then go uncached.
 // Every acknowledge waits until no response that left a slice before the last
-// slice report is still in the top.
+// slice report is still in the top. The flags that say so come from across the
+// band and are registered here first.
 module stlb_sequencer
   import stlb_pkg::*;
 (
@@ -34,6 +35,7 @@ module stlb_sequencer
   input  logic [SLICES-1:0][SLICE_WALK_W-1:0] slice_walk_data,
   output logic [SLICES-1:0] maint_valid,
   output logic [MAINT_W-1:0] maint_data,
+  output logic [MAINT_W-1:0] maint_data_east,
   input  logic [SLICES-1:0] report_valid,
   output logic [SLICES-1:0] report_ready,
   input  logic [SLICES-1:0][REPORT_W-1:0] report_data,
@@ -504,22 +506,58 @@ module stlb_sequencer
     end
   end
 
+  logic [MAINT_W-1:0] maint_next;
+
+  // The word is chosen by the same priority as the go signals but from the
+  // valid flags alone, which keeps the credit checks off the data path. It is
+  // only loaded with a go, and then the two choices agree.
+  always_comb begin
+    if (sd_command_valid) begin
+      maint_next = sd_command;
+    end else if (evict_valid) begin
+      maint_next = {MAINT_INV_LOCATION, (MAINT_W-4)'(evict_payload)};
+    end else begin
+      maint_next = {MAINT_FILL, (MAINT_W-4)'(fill_payload)};
+    end
+  end
+
+  // The east slices are mirrored, so their maintenance pins sit at the far
+  // east end of the die. They get a copy of the bus register of their own,
+  // loaded in the same cycle, which keeps the west slices' loads off that run.
   always_ff @(posedge clk) begin
-    if (sd_go) begin
-      maint_data <= sd_command;
-    end else if (evict_go) begin
-      maint_data <= {MAINT_INV_LOCATION, (MAINT_W-4)'(evict_payload)};
-    end else if (fill_go) begin
-      maint_data <= {MAINT_FILL, (MAINT_W-4)'(fill_payload)};
+    if (sd_go || evict_go || fill_go) begin
+      maint_data <= maint_next;
+      maint_data_east <= maint_next;
+    end
+  end
+
+  // responses still in the top, as seen one cycle late
+  // The final slice report reaches the sequencer at least one cycle after the
+  // last response that read before the writes has entered the top, so the
+  // held flag of the cycle before is enough to decide whether to mark. The
+  // marked flag can only be trusted from the second cycle after the strobe,
+  // and marks are only ever removed after that, so a late flag only waits longer.
+  logic held_seen;
+  logic marked_seen;
+  logic marks_settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_seen <= 1'b0;
+      marked_seen <= 1'b0;
+    end else begin
+      held_seen <= responses_held;
+      marked_seen <= responses_marked;
     end
   end
 
   // shootdown engine
-  logic [4:0] expected;
-  logic [4:0] received;
-  logic [4:0] received_next;
-  logic [4:0] removed;
-  logic [4:0] removed_next;
+  logic [4:0] pending;
+  logic [2:0] acks;
+  logic [3:0] removed;
+  logic [5:0] removed_step;
+  logic [6:0] removed_sum;
+  logic [3:0] removed_next;
   logic block_remembered;
   logic block_pending;
   logic block_retry;
@@ -527,15 +565,20 @@ module stlb_sequencer
   logic [4:0] sd_commands;
   logic [4:0] sd_commands_next;
 
+  // acknowledges of this cycle
+  always_comb begin
+    acks = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      acks = acks + 3'(sd_done[slice]);
+    end
+  end
+
   // A shootdown is taken only when every command of the one before has been
   // acknowledged, so that any shootdown acknowledge belongs to the current one.
   always_comb begin
-    sd_commands_next = sd_commands;
+    sd_commands_next = sd_commands - 5'(acks);
     if (sd_go) begin
       sd_commands_next = sd_commands_next + (sd_state == SD_ISSUE ? 5'd1 : 5'(SLICES));
-    end
-    for (int slice = 0; slice < SLICES; slice++) begin
-      sd_commands_next = sd_commands_next - 5'(sd_acked[slice]);
     end
   end
 
@@ -547,21 +590,21 @@ module stlb_sequencer
     end
   end
 
+  // Removals are summed in one step and limited once, which gives the same
+  // count as limiting after each slice, because no term is negative.
   always_comb begin
-    received_next = received;
-    removed_next = removed;
+    removed_step = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (sd_done[slice]) begin
-        received_next = received_next + 5'd1;
-        removed_next = removed_next + 5'(sd_removed[slice]);
-        if (removed_next > 5'd15) begin
-          removed_next = 5'd15;
-        end
-      end
+      removed_step = removed_step + 6'(sd_removed[slice]);
     end
   end
 
-  assign all_acked = received_next == expected;
+  assign removed_sum = 7'(removed) + 7'(removed_step);
+  assign removed_next = (removed_sum > 7'd15) ? 4'd15 : removed_sum[3:0];
+
+  // pending counts the shootdown's commands not yet acknowledged
+  assign all_acked = pending == 5'(acks);
+
   // The lookup starts before the wait check of its own cycle is known, and is
   // dropped in its compare cycle when a fill or victim of the page was still
   // in flight. After a drop it starts again only once a cycle has seen no
@@ -577,16 +620,16 @@ module stlb_sequencer
       sd_state <= SD_IDLE;
       sd_req_ready <= 1'b0;
       sd_ack_valid <= 1'b0;
-      expected <= '0;
-      received <= '0;
+      pending <= '0;
       removed <= '0;
       issued <= '0;
       block_remembered <= 1'b0;
       block_pending <= 1'b0;
       block_retry <= 1'b0;
       mark_responses <= 1'b0;
+      marks_settled <= 1'b0;
     end else begin
-      received <= received_next;
+      pending <= pending - 5'(acks);
       removed <= removed_next;
       mark_responses <= 1'b0;
       sd_req_ready <= 1'b0;
@@ -595,8 +638,7 @@ module stlb_sequencer
           sd_req_ready <= ports_open && !sd_accept && sd_commands_next == '0 && !remembered_full;
           if (sd_accept) begin
             sd_state <= SD_DECODE;
-            expected <= '0;
-            received <= '0;
+            pending <= '0;
             removed <= '0;
             issued <= '0;
             block_remembered <= 1'b0;
@@ -607,7 +649,7 @@ module stlb_sequencer
         SD_DECODE: begin
           if (sd_broadcast) begin
             if (sd_go) begin
-              expected <= 5'(SLICES);
+              pending <= 5'(SLICES) - 5'(acks);
               sd_state <= SD_WAIT;
             end
           end else if (sd_block) begin
@@ -628,7 +670,7 @@ module stlb_sequencer
         SD_ISSUE: begin
           if (sd_go) begin
             issued <= issued | pick;
-            expected <= expected + 5'd1;
+            pending <= pending + 5'd1 - 5'(acks);
           end
           if ((remaining & ~(sd_go ? pick : '0)) == '0) begin
             sd_state <= SD_WAIT;
@@ -636,7 +678,7 @@ module stlb_sequencer
         end
         SD_WAIT: begin
           if (all_acked) begin
-            if (responses_held) begin
+            if (held_seen) begin
               mark_responses <= 1'b1;
               sd_state <= SD_MARK;
             end else begin
@@ -647,10 +689,12 @@ module stlb_sequencer
         end
         // the marks are set at the end of this cycle
         SD_MARK: begin
+          marks_settled <= 1'b0;
           sd_state <= SD_DRAIN;
         end
         SD_DRAIN: begin
-          if (!responses_marked) begin
+          marks_settled <= 1'b1;
+          if (marks_settled && !marked_seen) begin
             sd_ack_valid <= 1'b1;
             sd_state <= SD_ACK;
           end
@@ -667,7 +711,7 @@ module stlb_sequencer
   end
 
   // the sweeps report no count
-  assign sd_ack_data = {(sd.op == SD_INV_PAGE || sd_block) ? removed[3:0] : 4'd0, sd.op};
+  assign sd_ack_data = {(sd.op == SD_INV_PAGE || sd_block) ? removed : 4'd0, sd.op};
   assign shootdown_event = sd_ack_valid && sd_ack_ready;
 
   lookup_result : assert property (@(posedge clk) disable iff (!rst_n) sd_state == SD_LOOKUP && !block_retry |=> lookup_done);

@@ -435,6 +435,7 @@ module stlb_top
   logic [SLICES-1:0][SLICE_WALK_W-1:0] slice_walk_data;
   logic [SLICES-1:0] maint_valid;
   logic [MAINT_W-1:0] maint_data;
+  logic [MAINT_W-1:0] maint_data_east;
   logic [SLICES-1:0] report_valid;
   logic [SLICES-1:0] report_ready;
   logic [SLICES-1:0][REPORT_W-1:0] report_data;
@@ -483,7 +484,7 @@ module stlb_top
     .walk_ready(slice_walk_ready[1]),
     .walk_data(slice_walk_data[1]),
     .maint_valid(maint_valid[1]),
-    .maint_data(maint_data),
+    .maint_data(maint_data_east),
     .report_valid(report_valid[1]),
     .report_ready(report_ready[1]),
     .report_data(report_data[1]),
@@ -535,7 +536,7 @@ module stlb_top
     .walk_ready(slice_walk_ready[3]),
     .walk_data(slice_walk_data[3]),
     .maint_valid(maint_valid[3]),
-    .maint_data(maint_data),
+    .maint_data(maint_data_east),
     .report_valid(report_valid[3]),
     .report_ready(report_ready[3]),
     .report_data(report_data[3]),
@@ -632,6 +633,7 @@ module stlb_top
     .slice_walk_data(slice_walk_data),
     .maint_valid(maint_valid),
     .maint_data(maint_data),
+    .maint_data_east(maint_data_east),
     .report_valid(report_valid),
     .report_ready(report_ready),
     .report_data(report_data),
