@@ -51,10 +51,13 @@ read_rtl -top $design {*}$blackbox_options {*}$::env(RTL_FILES)
 # Functional constraints; the scan controls are constant there
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+file delete -force $build/1_synth_hints
+synthesize -stages $build/1_synth_hints
 
 # Results
 write_netlist $build/1_synth.v
+write_hints $build/1_synth_hints
 report_results > $reports/1_synth_results.rpt
 report_cell_usage > $reports/1_synth_cells.rpt
 report_checks -path_count 20 > $reports/1_synth_checks.rpt
