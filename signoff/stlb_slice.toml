@@ -51,3 +51,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# Each sub-bank's response carries its own index in the bank field, a constant
+# of that sub-bank. The top's crossbar drops the field and sets the bank from
+# the queue that takes the answer.
+[[allow]]
+what = "constant_output"
+names = ["response_data[45]", "response_data[46]", "response_data[47]", "response_data[96]", "response_data[97]", "response_data[98]"]
+reason = "bank field of each sub-bank's response: the sub-bank's fixed index (0 and 1)"
