@@ -126,7 +126,7 @@ ci-function:
 
 ci-flow: slice slice-views top
 
-ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level)) ci-own-checks
+ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level) ci-equivalence-mutant-$(level)) ci-own-checks
 
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow
 	$(SIGNOFF) run signoff/stlb_$*.toml --early build/stlb_$*/$(LAST_STAGE).def --out build/ci/$*_early
@@ -142,6 +142,13 @@ $(addprefix ci-floorplan-,$(CI_LEVELS)): ci-floorplan-%: ci-flow
 
 $(addprefix ci-equivalence-,$(CI_LEVELS)): ci-equivalence-%: ci-flow
 	$(PYTHON) tools/equivalence.py $* build/stlb_$*/$(LAST_STAGE).v
+
+# The equivalence check must fail on a copy of the netlist with one gate changed
+.PHONY: $(addprefix ci-equivalence-mutant-,$(CI_LEVELS))
+$(addprefix ci-equivalence-mutant-,$(CI_LEVELS)): ci-equivalence-mutant-%: ci-equivalence-%
+	@mkdir -p build/ci
+	! $(PYTHON) tools/equivalence.py $* build/stlb_$*/$(LAST_STAGE).v --mutate layout > build/ci/$*_equivalence_mutant.log
+	grep -q "^EQUIVALENCE FAIL: .* layout not equivalent" build/ci/$*_equivalence_mutant.log
 
 # Small copies of the layout pictures for the run records and the README
 RUN_IMAGES := runs/images/stlb_slice_placed.png runs/images/stlb_top_placed.png runs/images/stlb_top_congestion.png

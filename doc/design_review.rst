@@ -74,7 +74,7 @@ timing round's reset, scan and core input registers.
    * - DR-10
      - serious
      - A correctable tag error was answered after a replay at edge 11, outside the 10-cycle bound.
-     - Every tag word is corrected in line. Hits answer at edge 10, page invalidations are acknowledged after edge 9 to 11.
+     - Every tag word is corrected in line. Hits answer at edge 10. A page invalidation is acknowledged after edge 9, or after edge 12 when answers still wait at the top.
      - test=latency (corrected words in both halves of the tag word), slice_place_01 to slice_place_07 (the slice meets timing at placement, +14.5 ps in slice_place_07)
    * - DR-11
      - serious

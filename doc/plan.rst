@@ -1012,10 +1012,6 @@ settle it.
    that reads the word, which the interface specification follows.
 #. The sweeps take about 3,070 cycles with ``walk_fill_ready`` low, so every
    miss in the block waits that long. The specification sets no bound.
-#. The top misses timing at placement by 210 ps (top_place_07, after the
-   timing round), of which the worst functional path is the sequencer's
-   acknowledge at -126 ps and the maintenance bus to the east slices at
-   -58 ps. The slice port budgets do not yet match what the slice uses (above).
 #. The message model has not finished a run with two shootdowns, so a block
    after a block and a block that meets a stale entry left by an earlier one
    are unchecked there (*Fill, invalidation and block protocol*, section
