@@ -12,6 +12,7 @@ STAMP := $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 include flow/checks.mk
+include flow/flat/flat.mk
 include flow/slice/slice.mk
 include $(wildcard flow/top/top.mk)
 include model/model.mk
