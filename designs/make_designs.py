@@ -15,7 +15,8 @@ TOP_ONLY = ["stlb_top", "stlb_core_port", "stlb_request_xbar", "stlb_response_xb
             "stlb_fill_table", "stlb_walk_arbiter", "stlb_response_buffer", "stlb_scan_stage"]
 
 RUNS = ["+test=workload", "+test=latency", "+test=hashed", "+test=race_invalidate", "+test=race_block",
-        "+test=race_merge", "+test=resets", "+test=registers", "+test=random +seed=1", "+test=random +seed=2"]
+        "+test=race_merge", "+test=resets", "+test=registers", "+test=random +seed=1", "+test=random +seed=2",
+        "+test=replacement", "+test=errors"]
 
 BENCH_FILES = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x34.sv", "tb/models/fakeram_32x46.sv",
                "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/stlb_tb_pkg.sv", "tb/stlb_tb.sv"]

@@ -93,7 +93,9 @@
       "+test=resets",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=replacement",
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   }

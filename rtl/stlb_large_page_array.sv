@@ -133,6 +133,10 @@ module stlb_large_page_array
       entry_valid <= entry_valid & ~clear_pending;
       if (write_valid) begin
         entry_valid[write_index] <= 1'b1;
+      end
+
+      // the pointer moves only past an entry that a fill replaces
+      if (write_valid && entry_valid[write_index]) begin
         pointer <= pointer + 1'b1;
       end
     end

@@ -321,8 +321,10 @@ module stlb_tb;
     keys[3] = page_key(1'b1, 1'b1, request.asid, request.vpn);
   endfunction
 
+  // A transfer at the edge after which sd_ack_valid is first seen high is
+  // already after the acknowledge, so it may no longer carry the old entry.
   function automatic bit live(int index, longint at);
-    return versions[index].created <= at && at <= versions[index].retired;
+    return versions[index].created <= at && at < versions[index].retired;
   endfunction
 
   function automatic bit hit_legal(request_t request, response_t response, longint at);
@@ -432,6 +434,8 @@ module stlb_tb;
   int walks_by_vpn [longint];
   longint fill_edge_by_vpn [longint];
   longint inject_fills_left = 0;
+  walk_request_t walk_log[$];
+  bit walk_logging = 1'b0;
 
   // -------------------------------------------------------------------------
   // shootdown state
@@ -907,6 +911,7 @@ module stlb_tb;
       if (walk_req_ready) begin
         walk_req_waiting = 1'b0;
         request = walk_req_data;
+        if (walk_logging) walk_log.push_back(request);
         if (int'({request.slice, request.subbank}) != bank_of(request.vpn))
           fail($sformatf("walk of vpn %h from bank %0d, hashes to %0d", request.vpn, {request.slice, request.subbank},
                          bank_of(request.vpn)));
@@ -1185,9 +1190,9 @@ module stlb_tb;
     check_reset_outputs();
     check_phase(mark);
     if (rst_n) begin
-      sample_cores();
       sample_walker();
       sample_shootdown();
+      sample_cores();
       if (init_done_edge == NEVER && req_ready[0] === 1'b1) init_done_edge = cycle;
     end
     sample_axi(mark);
@@ -1354,6 +1359,7 @@ module stlb_tb;
     rst_request = 4;
     axi_reset_request = 2;
     step(4);
+    $asserton;
     wait_init();
   endtask
 
@@ -1744,6 +1750,66 @@ module stlb_tb;
     core_queue[7].delete();
   endtask
 
+  // Hits of a page that wait in the response queues or in a core's buffer
+  // when the slices acknowledge its invalidation must reach the core before
+  // sd_ack_valid rises. The FAULT answers of a merged group in another bank
+  // meet a burst of those hits at the response crossbar, so that the last
+  // hits queue until the marks are set. A fault fill leaves its slice's
+  // command engine at once, so the invalidation is not held up there.
+  task automatic held_trial(int c, int variant, int offset, int padding);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] vpn;
+    logic [VPN_W-1:0] other;
+    longint tags [$];
+    longint seq;
+    longint base;
+
+    asid = 16'h0D44;
+    vpn = small_vpn(c, 20 + offset);
+    other = small_vpn((c + 3) % BANKS, 40 + offset);
+    map_small(asid, vpn, random_ppn(1'b0), 5'b00011, 1'b0);
+    lookup(c, vpn, asid, 8'd0, completion);
+
+    // answers held for a while move the buffer's write pointer on
+    if (padding > 0) begin
+      rsp_hold_until[c] = cycle + 16;
+      for (int n = 0; n < padding; n++) tags.push_back(issue(c, vpn, asid, 8'd0, 3'b001, 1'b0, 0));
+      foreach (tags[t]) wait_lookup(tags[t], completion);
+      tags.delete();
+    end
+
+    walk_manual = 1'b1;
+    for (int n = 0; n < 5; n++) tags.push_back(issue(c, other, asid, 8'd0, 3'b001, 1'b0, 0));
+    wait_walk(other);
+    walk_manual = 1'b0;
+    base = cycle + 10;
+    seq = send_shootdown(SD_INV_PAGE, 8'd0, asid, vpn, 1, 10);
+    remap(page_key(1'b0, 1'b0, asid, vpn), 1'b1, 5'b00011, random_ppn(1'b0), seq);
+    for (int n = 0; n < 5; n++) tags.push_back(issue(c, vpn, asid, 8'd0, 3'b001, 1'b0, 3 + n));
+    release_walks(other, base + offset);
+    if (variant == 1) begin
+      rsp_hold_until[c] = base + 12;
+      rsp_ready_percent[c] = 40;
+    end
+    foreach (tags[t]) wait_lookup(tags[t], completion);
+    wait_shootdown(seq);
+    rsp_hold_until[c] = 0;
+    rsp_ready_percent[c] = 100;
+    wait_idle(200);
+  endtask
+
+  // The offsets sweep the group's answers across the marks. The last hit of
+  // the burst reaches a held buffer as the marks are set, and the padding
+  // puts it into each of the buffer's storage slots in turn.
+  task automatic race_held_answers();
+    for (int c = 0; c < CORES; c++)
+      for (int variant = 0; variant < 2; variant++)
+        for (int offset = -12; offset <= -3; offset++) held_trial(c, variant, offset, 0);
+    for (int c = 0; c < CORES; c++)
+      for (int padding = 1; padding <= 9; padding++) held_trial(c, 1, -6, padding);
+  endtask
+
   task automatic test_race_invalidate();
     completion_t completion;
     logic [ASID_W-1:0] asid;
@@ -1832,6 +1898,8 @@ module stlb_tb;
         else expect_hit(completion, large_page ? {new_ppn[27:9], vpn[8:0]} : new_ppn, "lookup after invalidation race");
       end
     end
+
+    race_held_answers();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2066,6 +2134,193 @@ module stlb_tb;
   // merges, second copies, and two sub-banks answering one core
   // -------------------------------------------------------------------------
 
+  // Sixteen misses fill one bank's miss queue, two of each page, so the
+  // group leaders sit in the even entries (or the odd ones, with a single
+  // miss first). Invalidations of half of the pages while the walks are held
+  // must turn exactly their lookups into RETRY and leave the rest cached.
+  // Rounds 0 and 1 invalidate pages 0 to 3 and 4 to 7 by address, round 2
+  // none, and rounds 3 and 4 pages 4 to 7 by an ASID and an enclave sweep.
+  task automatic full_miss_queue(int round, int pass);
+    logic [ASID_W-1:0] asid [9];
+    logic [EID_W-1:0] eid [9];
+    logic [VPN_W-1:0] pages [4][9];
+    logic [PPN_W-1:0] new_ppn;
+    longint tags [4][18];
+    longint seq;
+    bit covered [9];
+    int page;
+    int expected;
+    int bank;
+    int walks_before [4][9];
+
+    for (int p = 0; p < 9; p++) begin
+      asid[p] = (round == 3 && p >= 4 && p < 8) ? 16'h0EE6 : 16'h0EE2;
+      eid[p] = (round == 4 && p >= 4 && p < 8) ? 8'h21 : 8'h00;
+      covered[p] = (round == 0) ? p < 4 : (round != 2 && p >= 4 && p < 8);
+    end
+    for (int i = 0; i < 4; i++) begin
+      bank = 4 * pass + i;
+      for (int p = 0; p < 9; p++) begin
+        pages[i][p] = small_vpn(bank, 16 * p + 3 * round + i);
+        map_small(asid[p], pages[i][p], random_ppn(1'b0), 5'b00011, 1'b0);
+      end
+    end
+
+    // entries 0 to 7 from one core, then 8 to 15 from another
+    walk_manual = 1'b1;
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int n = 0; n < 8; n++) begin
+          if (round != 2) page = 4 * half + n / 2;
+          else page = (8 * half + n + 1) / 2;
+          tags[i][8 * half + n] = issue(i + 4 * half, pages[i][page], asid[page], eid[page], 3'b001, 1'b0, 0);
+        end
+      end
+      for (int i = 0; i < 4; i++)
+        for (int p = 0; p < 9; p++)
+          if ((round != 2 && p / 4 == half && p < 8) || (round == 2 && (half == 0 ? p < 4 : p >= 4))) wait_walk(pages[i][p]);
+      step(4);
+    end
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < 9; p++)
+        if (count_walks_waiting(pages[i][p]) > 1) fail($sformatf("page %0d of bank %0d walked twice from a full miss queue", p, 4 * pass + i));
+
+    // invalidations while every walk waits
+    if (round < 2) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int p = 0; p < 8; p++) begin
+          if (!covered[p]) continue;
+          new_ppn = random_ppn(1'b0);
+          seq = send_shootdown(SD_INV_PAGE, 8'd0, asid[p], pages[i][p], 0, 0);
+          remap(page_key(1'b0, 1'b0, asid[p], pages[i][p]), 1'b1, 5'b00011, new_ppn, seq);
+        end
+      end
+      wait_shootdown(seq);
+    end else if (round == 3) begin
+      seq = send_shootdown(SD_INV_ASID, 8'd0, 16'h0EE6, 36'd0, 0, 0);
+      wait_shootdown(seq);
+    end else if (round == 4) begin
+      seq = send_shootdown(SD_INV_EID, 8'h21, 16'd0, 36'd0, 0, 0);
+      wait_shootdown(seq);
+    end
+    walk_manual = 1'b0;
+    foreach (walks[w]) if (walks[w].due == NEVER) walks[w].due = cycle + random_range(1, 12);
+
+    for (int i = 0; i < 4; i++) begin
+      for (int n = 0; n < 16; n++) begin
+        completion_t completion;
+        wait_lookup(tags[i][n], completion);
+        page = (round != 2) ? n / 2 : (n + 1) / 2;
+        if (covered[page]) expect_status(completion, STATUS_RETRY, "lookup of a page invalidated while its walk waited");
+        else expect_status(completion, STATUS_HIT, "lookup of a page that no invalidation covered");
+      end
+    end
+    wait_idle(500);
+
+    // invalidated pages walk again, the others are cached
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < 9; p++) walks_before[i][p] = walks_of(pages[i][p]);
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < 9; p++) batch.push_back(issue(i, pages[i][p], asid[p], eid[p], 3'b001, 1'b0, 0));
+    wait_batch();
+    finished.delete();
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < 9; p++) begin
+        expected = (covered[p] || (round != 2 && p == 8)) ? 1 : 0;
+        if (walks_of(pages[i][p]) != walks_before[i][p] + expected)
+          fail($sformatf("page %0d of bank %0d walked %0d times on its second lookup, expected %0d", p, 4 * pass + i,
+                         walks_of(pages[i][p]) - walks_before[i][p], expected));
+      end
+    end
+  endtask
+
+  // Fifteen groups wait, one is answered, and new misses of two of the
+  // others must still join them.
+  task automatic leaders_after_fill(int pass);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] pages [4][15];
+    longint tags [$];
+    int bank;
+
+    asid = 16'h0EE4;
+    walk_manual = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      bank = 4 * pass + i;
+      for (int p = 0; p < 15; p++) begin
+        pages[i][p] = small_vpn(bank, 16 * p + 15);
+        map_small(asid, pages[i][p], random_ppn(1'b0), 5'b00011, 1'b0);
+      end
+      for (int p = 0; p < 8; p++) tags.push_back(issue(i, pages[i][p], asid, 8'd0, 3'b001, 1'b0, 0));
+    end
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < 8; p++) wait_walk(pages[i][p]);
+    step(4);
+    for (int i = 0; i < 4; i++)
+      for (int p = 8; p < 15; p++) tags.push_back(issue(i + 4, pages[i][p], asid, 8'd0, 3'b001, 1'b0, 0));
+    for (int i = 0; i < 4; i++)
+      for (int p = 8; p < 15; p++) wait_walk(pages[i][p]);
+    for (int i = 0; i < 4; i++) release_walks(pages[i][0], cycle + 1);
+    step(30);
+    for (int i = 0; i < 4; i++) begin
+      tags.push_back(issue(i + 4, pages[i][14], asid, 8'd0, 3'b001, 1'b0, 0));
+      tags.push_back(issue(i + 4, pages[i][7], asid, 8'd0, 3'b001, 1'b0, 0));
+    end
+    step(30);
+    walk_manual = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (walks_of(pages[i][14]) != 1 || walks_of(pages[i][7]) != 1)
+        fail($sformatf("bank %0d: a new miss did not join its waiting group after another group's fill", 4 * pass + i));
+      for (int p = 1; p < 15; p++) release_walks(pages[i][p], cycle + random_range(1, 12));
+    end
+    foreach (tags[t]) begin
+      wait_lookup(tags[t], completion);
+      expect_status(completion, STATUS_HIT, "lookup of a waiting group");
+    end
+  endtask
+
+  // Misses of both sub-banks of a slice wait while the walker is not ready,
+  // and the slice must then send them alternately.
+  task automatic walk_alternation();
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] vpn;
+    int last [SLICES];
+    int switches [SLICES];
+    int seen [SLICES];
+
+    asid = 16'h0EE3;
+    walk_ready_percent = 0;
+    walk_log.delete();
+    walk_logging = 1'b1;
+    for (int c = 0; c < CORES; c++) begin
+      for (int n = 0; n < 4; n++) begin
+        vpn = small_vpn(c, 100 + 8 * n + c);
+        map_small(asid, vpn, random_ppn(1'b0), 5'b00011, 1'b0);
+        void'(issue(c, vpn, asid, 8'd0, 3'b001, 1'b0, 0));
+      end
+    end
+    step(40);
+    walk_ready_percent = 100;
+    wait_idle(1000);
+    walk_logging = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      last[s] = -1;
+      switches[s] = 0;
+      seen[s] = 0;
+    end
+    foreach (walk_log[w]) begin
+      int s;
+      s = int'(walk_log[w].slice);
+      if (last[s] >= 0 && last[s] != int'(walk_log[w].subbank)) switches[s]++;
+      last[s] = int'(walk_log[w].subbank);
+      seen[s]++;
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (seen[s] != 8 || switches[s] < 5)
+        fail($sformatf("slice %0d sent %0d walks with %0d sub-bank changes while both sub-banks waited", s, seen[s],
+                       switches[s]));
+  endtask
+
   task automatic test_race_merge();
     completion_t completion;
     logic [ASID_W-1:0] asid;
@@ -2169,6 +2424,15 @@ module stlb_tb;
     end
     wait_idle(8000);
     for (int c = 0; c < CORES; c++) rsp_ready_percent[c] = 100;
+
+    // a full miss queue: leaders in even entries, twice, then in odd ones,
+    // then marks of an ASID sweep and of an enclave sweep
+    for (int round = 0; round < 3; round++)
+      for (int pass = 0; pass < 2; pass++) full_miss_queue(round, pass);
+    full_miss_queue(3, 0);
+    full_miss_queue(4, 1);
+    for (int pass = 0; pass < 2; pass++) leaders_after_fill(pass);
+    walk_alternation();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2642,6 +2906,457 @@ module stlb_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // replacement: pseudo-LRU order in every set, the large-page array
+  // -------------------------------------------------------------------------
+
+  longint batch[$];
+  completion_t finished [longint];
+
+  task automatic wait_batch();
+    completion_t completion;
+    foreach (batch[t]) begin
+      wait_lookup(batch[t], completion);
+      finished[batch[t]] = completion;
+    end
+    batch.delete();
+  endtask
+
+  // pages of the replacement sweep: A0 to A3 fill the set, E, F and G replace.
+  // One bank per slice keeps the fills spread, and both sub-bank indices are
+  // among them.
+  logic [VPN_W-1:0] replace_pages [BANKS][SETS][7];
+  int replace_banks [4] = '{1, 2, 4, 7};
+
+  // page that is global in each set, one per final way (G, E, A2, F)
+  function automatic int global_page_of(int set);
+    int pick [4] = '{6, 4, 2, 5};
+    return pick[set % 4];
+  endfunction
+
+  task automatic replace_step(int page, logic [ASID_W-1:0] asid, logic [2:0] access);
+    foreach (replace_banks[j])
+      for (int s = 0; s < SETS; s++)
+        batch.push_back(issue(replace_banks[j], replace_pages[replace_banks[j]][s][page], asid, 8'd0, access, 1'b0, 0));
+    wait_batch();
+    wait_idle(500);
+  endtask
+
+  // Four fills leave the bits of a set at 0. Hits of ways 0 and 2 give
+  // {b2, b1, b0} = 110, so E takes way 1, then 101, so F takes way 3. Hits
+  // of ways 0 to 3 in order then give 000, so G takes way 0. A missing write
+  // of any one bit moves one of the victims, and the third one also shows a
+  // row that takes the bits of another set's write.
+  task automatic replacement_order();
+    logic [ASID_W-1:0] asid;
+    logic [ASID_W-1:0] foreign;
+    logic [VPN_W-1:0] vpn;
+    int final_pages [4] = '{6, 4, 2, 5};
+    int global_page;
+    int other_page;
+    int expected;
+
+    asid = 16'h0321;
+    foreign = 16'h0B22;
+    foreach (replace_banks[j]) begin
+      int b;
+      b = replace_banks[j];
+      for (int s = 0; s < SETS; s++) begin
+        for (int k = 0; k < 7; k++) begin
+          vpn = {random32(), random32()};
+          vpn[7:0] = 8'(s);
+          vpn[34:32] = 3'(k);
+          vpn = steer_vpn(vpn, b, 3);
+          replace_pages[b][s][k] = vpn;
+          if (k == global_page_of(s))
+            void'(set_mapping(page_key(1'b0, 1'b1, 16'd0, vpn), 1'b1, 1'b0, 1'b1, 1'b0, 5'b00011, random_ppn(1'b0)));
+          else
+            map_small(asid, vpn, random_ppn(1'b0), 5'b00011, 1'b0);
+        end
+      end
+    end
+
+    // fill ways 0 to 3, touch ways 0 and 2 (a FAULT counts as a touch), replace three times
+    for (int k = 0; k < 4; k++) replace_step(k, asid, 3'b001);
+    replace_step(0, asid, 3'b001);
+    replace_step(2, asid, 3'b100);
+    replace_step(4, asid, 3'b001);
+    replace_step(5, asid, 3'b001);
+
+    // touching ways 0 to 3 in order checks them and sets the bits to 000 again
+    replace_step(0, asid, 3'b001);
+    replace_step(4, asid, 3'b001);
+    replace_step(2, asid, 3'b001);
+    replace_step(5, asid, 3'b001);
+    replace_step(6, asid, 3'b001);
+
+    // Every page that must still be cached, from its own ASID, then the
+    // global one from another ASID, and in some sets a private page from
+    // another ASID, which must miss.
+    foreach (replace_banks[j]) begin
+      int b;
+      b = replace_banks[j];
+      for (int s = 0; s < SETS; s++) begin
+        global_page = global_page_of(s);
+        other_page = final_pages[(s + 1) % 4];
+        for (int w = 0; w < 4; w++)
+          batch.push_back(issue(b, replace_pages[b][s][final_pages[w]], asid, 8'd0, 3'b001, 1'b0, 0));
+        batch.push_back(issue(b, replace_pages[b][s][global_page], foreign, 8'd0, 3'b001, 1'b0, 0));
+        if (s % 16 < 4) batch.push_back(issue(b, replace_pages[b][s][other_page], foreign, 8'd0, 3'b001, 1'b0, 0));
+      end
+    end
+    wait_batch();
+    wait_idle(500);
+    finished.delete();
+
+    foreach (replace_banks[j]) begin
+      int b;
+      b = replace_banks[j];
+      for (int s = 0; s < SETS; s++) begin
+        other_page = final_pages[(s + 1) % 4];
+        for (int k = 0; k < 7; k++) begin
+          expected = (s % 16 < 4 && k == other_page) ? 2 : 1;
+          if (walks_of(replace_pages[b][s][k]) != expected)
+            fail($sformatf("bank %0d set %h page %0d walked %0d times, expected %0d", b, s, k,
+                           walks_of(replace_pages[b][s][k]), expected));
+        end
+      end
+    end
+  endtask
+
+  // The large-page array of every slice takes 32 pages into its free entries
+  // in order, and the next three fills replace entries 0, 1 and 2. Adjacent
+  // entries get complementary keys, so an entry that takes key bits from
+  // another write misses, and each is read through both sub-banks.
+  task automatic large_page_capacity();
+    logic [26:0] regions [SLICES][35];
+    logic [ASID_W-1:0] asid;
+    logic [EID_W-1:0] eid;
+    logic [VPN_W-1:0] vpn;
+    logic [PPN_W-1:0] ppn;
+    longint walks_before;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 35; p++) begin
+        regions[s][p] = {(p % 2 == 1) ? 16'hA5A5 : 16'h5A5A, 3'(s), 2'b10, 6'(p)};
+        asid = (p % 2 == 1) ? 16'hA5C3 : 16'h5A3C;
+        ppn = random_ppn(1'b1);
+        map_large(asid, large_vpn(2 * s, regions[s][p]), ppn, 5'b00111);
+      end
+    end
+
+    // one fill at a time per slice, so page p takes entry p
+    for (int p = 0; p < 32; p++) begin
+      large_page_lookups(regions, p, p + 1, p % 2, 1'b1);
+    end
+    walks_before = walk_total;
+    large_page_lookups(regions, 0, 32, 0, 1'b0);
+    large_page_lookups(regions, 0, 32, 1, 1'b0);
+    if (walk_total != walks_before) fail($sformatf("%0d walks for pages of a full large-page array", walk_total - walks_before));
+
+    for (int p = 32; p < 35; p++) large_page_lookups(regions, p, p + 1, p % 2, 1'b1);
+    walks_before = walk_total;
+    large_page_lookups(regions, 3, 35, 0, 1'b0);
+    large_page_lookups(regions, 3, 35, 1, 1'b0);
+    if (walk_total != walks_before)
+      fail($sformatf("%0d walks for large pages that the replacement pointer did not name", walk_total - walks_before));
+    for (int p = 0; p < 3; p++) begin
+      walks_before = walk_total;
+      large_page_lookups(regions, p, p + 1, 0, 1'b1);
+      if (walk_total != walks_before + SLICES)
+        fail($sformatf("large page of entry %0d still cached after three replacements (%0d walks)", p,
+                       walk_total - walks_before));
+    end
+  endtask
+
+  // lookups of pages first to last - 1 in every slice through one sub-bank
+  task automatic large_page_lookups(logic [26:0] regions [SLICES][35], int first, int last, int subbank, bit serial);
+    logic [ASID_W-1:0] asid;
+    logic [EID_W-1:0] eid;
+    for (int p = first; p < last; p++) begin
+      asid = (p % 2 == 1) ? 16'hA5C3 : 16'h5A3C;
+      eid = (p % 2 == 1) ? 8'hC3 : 8'h3C;
+      for (int s = 0; s < SLICES; s++)
+        batch.push_back(issue(s, large_vpn(2 * s + subbank, regions[s][p]), asid, eid, 3'b001, 1'b0, 0));
+      if (serial) wait_batch();
+    end
+    wait_batch();
+  endtask
+
+  // A 2 MB fill into a free entry does not step the replacement pointer:
+  // after 32 fills, an invalidation of entry 5 and a refill into it, the next
+  // replacement takes entry 0 again.
+  task automatic large_page_pointer();
+    logic [26:0] regions [SLICES][35];
+    logic [ASID_W-1:0] asid;
+    logic [PPN_W-1:0] ppn;
+    longint walks_before;
+    longint seq;
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 35; p++) begin
+        regions[s][p] = {(p % 2 == 1) ? 16'hC3C3 : 16'h3C3C, 3'(s), 2'b11, 6'(p)};
+        asid = (p % 2 == 1) ? 16'hA5C3 : 16'h5A3C;
+        ppn = random_ppn(1'b1);
+        map_large(asid, large_vpn(2 * s, regions[s][p]), ppn, 5'b00111);
+      end
+    end
+    for (int p = 0; p < 32; p++) large_page_lookups(regions, p, p + 1, p % 2, 1'b1);
+    for (int s = 0; s < SLICES; s++) begin
+      seq = send_shootdown(SD_INV_PAGE, 8'd0, 16'hA5C3, large_vpn(2 * s, regions[s][5]), 1, 0);
+      remap(page_key(1'b1, 1'b0, 16'hA5C3, large_vpn(2 * s, regions[s][5])), 1'b1, 5'b00111, random_ppn(1'b1), seq);
+    end
+    wait_shootdown(seq);
+    large_page_lookups(regions, 32, 33, 0, 1'b1);
+    large_page_lookups(regions, 33, 34, 1, 1'b1);
+    walks_before = walk_total;
+    large_page_lookups(regions, 1, 5, 0, 1'b0);
+    large_page_lookups(regions, 6, 34, 0, 1'b0);
+    if (walk_total != walks_before)
+      fail($sformatf("%0d walks for large pages that the replacement pointer did not name", walk_total - walks_before));
+    walks_before = walk_total;
+    large_page_lookups(regions, 0, 1, 0, 1'b0);
+    if (walk_total != walks_before + SLICES)
+      fail($sformatf("large page of entry 0 still cached after a replacement (%0d walks)", walk_total - walks_before));
+  endtask
+
+  task automatic test_replacement();
+    replacement_order();
+    large_page_capacity();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // errors: every tag and data bit flipped by injection, and the reports of
+  // evictions and sweeps
+  // -------------------------------------------------------------------------
+
+  logic [63:0] armed_mask = '1;
+
+  // Arm one injection. The mask halves are written only when they change,
+  // and the previous injection must already have been used.
+  task automatic arm_once(logic [1:0] target, logic [63:0] mask);
+    if (mask[31:0] != armed_mask[31:0]) write_register(REG_INJECT_MASK_LOW, mask[31:0]);
+    if (mask[63:32] != armed_mask[63:32]) write_register(REG_INJECT_MASK_HIGH, mask[63:32]);
+    armed_mask = mask;
+    write_register(REG_INJECT_CONTROL, {29'd0, target, 1'b1});
+  endtask
+
+  // One fill with the injection. The walk is held until the arm is written,
+  // and the next arm waits until this one has been used.
+  task automatic injected_fill(int core, logic [VPN_W-1:0] vpn, logic [ASID_W-1:0] asid, logic [1:0] target,
+                               logic [63:0] mask, output completion_t completion);
+    longint tag;
+    walk_manual = 1'b1;
+    tag = issue(core, vpn, asid, 8'd0, 3'b001, 1'b0, 0);
+    arm_once(target, mask);
+    wait_walk(vpn);
+    walk_manual = 1'b0;
+    release_walks(vpn, cycle + 1);
+    wait_lookup(tag, completion);
+    step(4);
+  endtask
+
+  // Way w of set i of a bank gets tag bit positions[(i + wn/4) mod n]. The
+  // misses that fill the later ways read the set and write back the
+  // earlier ways, so a lookup of way 3 then finds only that way damaged, and
+  // lookups of the other ways after a few idle cycles find nothing.
+  logic [VPN_W-1:0] damaged_pages [BANKS][64][4];
+  int damaged_positions [BANKS][$];
+
+  task automatic tag_corrections(int first_set);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] vpn;
+    longint tags [BANKS][64][4];
+    int count;
+    int position;
+
+    asid = 16'h0F17;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int i = 0; i < 64; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          count = damaged_positions[b].size();
+          if (i >= count) continue;
+          position = damaged_positions[b][(i + w * count / 4) % count];
+          vpn = small_vpn(b, first_set + i);
+          damaged_pages[b][i][w] = vpn;
+          map_small(asid, vpn, random_ppn(1'b0), 5'b00011, 1'b0);
+          corrected_allowed[b * 256 + first_set + i] = 1'b1;
+          injected_fill(b, vpn, asid, TARGET_TAG, 64'h1 << position, completion);
+          expect_hit(completion, versions[latest_version[page_key(1'b0, 1'b0, asid, vpn)]].ppn,
+                     "fill with an injected tag bit");
+        end
+      end
+    end
+
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < damaged_positions[b].size(); i++)
+        for (int n = 0; n < 4; n++)
+          tags[b][i][n] = issue(b, damaged_pages[b][i][(n + 3) % 4], asid, 8'd0, 3'b001, 1'b0, 16 * i + ((n == 0) ? 0 : 7 + n));
+    for (int b = 0; b < BANKS; b++) begin
+      count = damaged_positions[b].size();
+      for (int i = 0; i < count; i++) begin
+        for (int n = 0; n < 4; n++) begin
+          wait_lookup(tags[b][i][n], completion);
+          if (completion.response.status != STATUS_HIT || completion.response.corrected != (n == 0))
+            fail($sformatf("bank %0d set %h with tag bits %0d, %0d, %0d and %0d flipped: %s corrected %b on lookup %0d",
+                           b, first_set + i, damaged_positions[b][i], damaged_positions[b][(i + count / 4) % count],
+                           damaged_positions[b][(i + count / 2) % count], damaged_positions[b][(i + 3 * count / 4) % count],
+                           status_name(completion.response.status), completion.response.corrected, n));
+        end
+        for (int w = 0; w < WAYS; w++)
+          if (walks_of(damaged_pages[b][i][w]) != 1)
+            fail($sformatf("bank %0d set %h way %0d with tag bit %0d flipped walked again", b, first_set + i, w,
+                           damaged_positions[b][(i + w * count / 4) % count]));
+      end
+    end
+  endtask
+
+  // every data bit flipped once answers ERROR
+  task automatic data_parity(int bank, int first_set);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] vpn;
+
+    asid = 16'h0F18;
+    for (int position = 0; position < DATA_WORD_W; position++) begin
+      vpn = small_vpn(bank, first_set + position / 4);
+      map_small(asid, vpn, random_ppn(1'b0), 5'b00011, 1'b0);
+      injected_fill(bank, vpn, asid, TARGET_DATA, 64'h1 << position, completion);
+      error_page[longint'(vpn)] = 1'b1;
+      lookup(bank, vpn, asid, 8'd0, completion);
+      if (completion.response.status != STATUS_ERROR)
+        fail($sformatf("bank %0d data bit %0d flipped answered %s", bank, position, status_name(completion.response.status)));
+    end
+  endtask
+
+  // An enclave fill into a full set of enclave pages reports the victim's
+  // removal and its own write, so a block of the new page finds it and a
+  // block of the victim finds nothing.
+  task automatic eviction_reports();
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] pages [BANKS][5];
+    longint seq;
+
+    asid = 16'h0F19;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 5; k++) begin
+        pages[b][k] = small_vpn(b, 160 + b);
+        map_small(asid, pages[b][k], random_ppn(1'b0), 5'b00011, 1'b1);
+      end
+    end
+    for (int k = 0; k < 5; k++) begin
+      for (int b = 0; b < BANKS; b++) batch.push_back(issue(b, pages[b][k], asid, 8'd5, 3'b001, 1'b0, 0));
+      wait_batch();
+    end
+    finished.delete();
+    wait_idle(200);
+
+    // four fills leave the bits at 0, so the fifth evicted way 0
+    for (int b = 0; b < BANKS; b++) begin
+      seq = send_shootdown(SD_BLOCK, 8'd0, 16'd0, 36'(versions[latest_version[page_key(1'b0, 1'b0, asid, pages[b][4])]].ppn), 1, 0);
+      remap(page_key(1'b0, 1'b0, asid, pages[b][4]), 1'b0, '0, '0, seq);
+      seq = send_shootdown(SD_BLOCK, 8'd0, 16'd0, 36'(versions[latest_version[page_key(1'b0, 1'b0, asid, pages[b][0])]].ppn), 0, 0);
+      remap(page_key(1'b0, 1'b0, asid, pages[b][0]), 1'b0, '0, '0, seq);
+    end
+    wait_shootdown(seq);
+    for (int b = 0; b < BANKS; b++) begin
+      lookup(b, pages[b][4], asid, 8'd5, completion);
+      expect_status(completion, STATUS_FAULT, "blocked page that evicted another enclave page");
+    end
+  endtask
+
+  // An enclave sweep removes full sets of enclave pages in every slice at
+  // once, so the reports queue, and every removal must reach the reverse
+  // index: a block of each page afterwards finds nothing. Fault fills of a
+  // group of another eid reach each bank just before the sweep command.
+  task automatic sweep_reports();
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] pages [BANKS][2][4];
+    logic [VPN_W-1:0] waiting [BANKS];
+    logic [VPN_W-1:0] noise [BANKS];
+    logic [PPN_W-1:0] ppn;
+    longint tags [$];
+    longint seq;
+    longint sweep_edge;
+    int sweep_banks [SLICES] = '{0, 3, 5, 6};
+
+    asid = 16'h0F1A;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          pages[b][s][w] = small_vpn(b, 200 + s);
+          ppn = random_ppn(1'b0);
+          ppn[25] = (w + s) % 2 == 1;
+          map_small(asid, pages[b][s][w], ppn, 5'b00011, 1'b1);
+        end
+      end
+      noise[b] = small_vpn(b, 220);
+      map_small(asid, noise[b], random_ppn(1'b0), 5'b00011, 1'b0);
+      waiting[b] = small_vpn(b, 230);
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int b = 0; b < BANKS; b++) batch.push_back(issue(b, pages[b][s][w], asid, 8'h05, 3'b001, 1'b0, 0));
+        wait_batch();
+      end
+    end
+    for (int b = 0; b < BANKS; b++) batch.push_back(issue(b, noise[b], asid, 8'd0, 3'b001, 1'b0, 0));
+    wait_batch();
+    finished.delete();
+    wait_idle(200);
+
+    // A group of eid 85 in one bank of each slice waits for a fault fill that
+    // arrives 1 to 4 cycles before the sweep, while hits keep that bank's
+    // output busy, so the sweep's marks meet a staged answer of the group.
+    walk_manual = 1'b1;
+    for (int j = 0; j < SLICES; j++)
+      for (int n = 0; n < 4; n++) tags.push_back(issue(2 * j, waiting[sweep_banks[j]], asid, 8'h85, 3'b001, 1'b0, 0));
+    for (int j = 0; j < SLICES; j++) wait_walk(waiting[sweep_banks[j]]);
+    walk_manual = 1'b0;
+    sweep_edge = cycle + 30;
+    for (int j = 0; j < SLICES; j++) begin
+      release_walks(waiting[sweep_banks[j]], sweep_edge - 1 - j);
+      for (int n = 0; n < 30; n++) begin
+        tags.push_back(issue(2 * j + 1, noise[sweep_banks[j]], asid, 8'd0, 3'b001, 1'b0, 12 + n));
+        if (n < 16) tags.push_back(issue(2 * j, noise[sweep_banks[j]], asid, 8'd0, 3'b001, 1'b0, 14 + n));
+      end
+    end
+    seq = send_shootdown(SD_INV_EID, 8'h05, 16'd0, 36'd0, 0, 30);
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < 2; s++)
+        for (int w = 0; w < WAYS; w++) remap(page_key(1'b0, 1'b0, asid, pages[b][s][w]), 1'b0, '0, '0, seq);
+    foreach (tags[t]) wait_lookup(tags[t], completion);
+    wait_shootdown(seq);
+
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < 2; s++)
+        for (int w = 0; w < WAYS; w++)
+          seq = send_shootdown(SD_BLOCK, 8'd0, 16'd0,
+                               36'(versions[versions[latest_version[page_key(1'b0, 1'b0, asid, pages[b][s][w])]].previous].ppn),
+                               0, 0);
+    wait_shootdown(seq);
+  endtask
+
+  task automatic test_errors();
+    int fields [8] = '{0, 1, 9, 25, 53, 54, 57, 63};
+
+    // every position in every way of one bank of each sub-bank, and the
+    // field edges, the valid bit and two check bits in the other banks
+    for (int b = 0; b < BANKS; b++) begin
+      damaged_positions[b].delete();
+      if (b < 2) for (int k = 0; k < TAG_WORD_W; k++) damaged_positions[b].push_back(k);
+      else foreach (fields[f]) damaged_positions[b].push_back(fields[f]);
+    end
+    tag_corrections(0);
+    data_parity(0, 100);
+    data_parity(1, 100);
+    eviction_reports();
+    sweep_reports();
+  endtask
+
+  // -------------------------------------------------------------------------
   // random: mixed traffic with shootdowns of every kind
   // -------------------------------------------------------------------------
 
@@ -2777,6 +3492,10 @@ module stlb_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(random32());
     $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // The design's assertions wait until the first reset has acted, since a
+    // gate-level run starts every register at a random value.
+    $assertoff;
     start_block();
     case (test_name)
       "workload": test_workload();
@@ -2788,6 +3507,13 @@ module stlb_tb;
       "resets": test_resets();
       "registers": test_registers();
       "random": test_random();
+      "replacement": begin
+        test_replacement();
+        start_block();
+        large_page_pointer();
+      end
+      "errors": test_errors();
+      "large_pointer": large_page_pointer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_and_finish();
