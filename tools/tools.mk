@@ -4,7 +4,8 @@ SYNTH := gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 PNR := laypnr
-PNR_RUN = $(PNR) -no_splash -threads 4 -exit
+pnr_run = $(PNR) -no_splash -threads $(1) -exit
+PNR_RUN = $(call pnr_run,$(THREADS))
 
 TOOL_VERSIONS = $(shell $(SYNTH) --version | head -1) / $(shell $(PNR) -version | tail -1)
 
@@ -15,3 +16,7 @@ SIM_THREADS ?= 2
 SIM_RTL = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top {top} -f {files} {plusargs}
 # Netlists run from X on the kit's cell models, without their specify blocks
 SIM_NETLIST = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top {top} -f {files} {plusargs}
+
+# Options of the tree builder beyond OpenROAD's: a skew bound, or the builder
+# spends skew on timing.
+CTS_ARGS := -max_skew 40
