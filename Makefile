@@ -18,11 +18,28 @@ include $(wildcard flow/top/top.mk)
 include model/model.mk
 
 LEVELS := slice $(if $(top_DESIGN),top)
-STAGES := 2_floorplan 3_place
-LAST_STAGE := 3_place
+STAGES := 2_floorplan 3_place 4_cts 5_route 5_eco 6_finish
+PLACED_STAGE := 3_place
+LAST_STAGE := 6_finish
+# Last netlist that changes logic; the finish adds only fillers
+NETLIST_STAGE := 5_eco
+
+# Threads of each run: 4, and 8 for routing and the routed ECO. Detailed
+# routing takes about half of a level's time and scales with them.
+THREADS ?= 4
+ROUTE_THREADS ?= 8
+stage_threads = $(if $(filter 5_route 5_eco,$(1)),$(ROUTE_THREADS),$(THREADS))
 
 .PHONY: all $(LEVELS) FORCE
 all: $(LEVELS)
+
+# Cell views for the GDS merge. The SRAM models ship no layout, so they stay
+# as their LEF views.
+PYTHON_EXE ?= python3
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_GDS_CELLS := 'fakeram*'
 
 # Stage script: the level's own if it has one, else the shared one
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
@@ -30,30 +47,62 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 # Files a layout stage reads besides the previous database
 stage_inputs = $(call stage_script,$(1),$(2)) \
   $(wildcard flow/common/$(2)*.tcl flow/$(1)/$(2)*.tcl flow/common/$(2)*.py flow/$(1)/$(2)*.py) \
-  flow/common/setup.tcl $($(1)_SDC) $($(1)_SDC_MODES) $($(1)_MACRO_LEFS) $($(1)_$(2)_INPUTS)
+  flow/common/setup.tcl $($(1)_SDC) $($(1)_SDC_MODES) $($(1)_MACRO_LEFS) $($(1)_$(2)_INPUTS) \
+  $(if $(filter 4_cts 5_route 5_eco 6_finish,$(2)),flow/common/stage_timing.tcl flow/common/3_place_cells.tcl)
 
 # Environment of every run of a level
 level_env = LEVEL=$(1) DESIGN=$($(1)_DESIGN) BUILD_DIR=build/$($(1)_DESIGN) \
-  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$($(1)_SDC) THREADS=4 TOP_ROUTING_LAYER=$($(1)_TOP_ROUTING_LAYER) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) TOP_ROUTING_LAYER=$($(1)_TOP_ROUTING_LAYER) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_SLOW)" \
-  MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)"
+  MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" MACRO_LIBS_TYPICAL="$($(1)_MACRO_LIBS_TYPICAL)" \
+  CTS_ARGS="$(CTS_ARGS)"
 
 # Previous stage's output
 previous_2_floorplan := 1_synth.v
 previous_3_place := 2_floorplan.odb
+previous_4_cts := 3_place.odb
+previous_5_route := 4_cts.odb
+previous_5_eco := 5_route.odb
+previous_6_finish := 5_eco.odb
 
 define layout_stage
 build/$($(1)_DESIGN)/$(2).stamp: build/$($(1)_DESIGN)/$(previous_$(2)) $($(1)_MACRO_LEFS) FORCE
-	@$$(STAMP) $$@ build/$($(1)_DESIGN)/$(previous_$(2)) $$(call stage_inputs,$(1),$(2)) --set 'PNR=$$(PNR_RUN)'
+	@$$(STAMP) $$@ build/$($(1)_DESIGN)/$(previous_$(2)) $$(call stage_inputs,$(1),$(2)) --set 'PNR=$$(call pnr_run,$$(call stage_threads,$(2)))' \
+	  $(if $(filter 4_cts,$(2)),--set 'CTS=$$(CTS_ARGS)')
 
 build/$($(1)_DESIGN)/$(2).odb: build/$($(1)_DESIGN)/$(2).stamp
 	@mkdir -p build/$($(1)_DESIGN)/logs build/$($(1)_DESIGN)/reports
 	@echo "$(1) $(2): $$(call stage_script,$(1),$(2))"
-	@$$(call level_env,$(1)) STAGE=$(2) $$(PNR_RUN) $$(call stage_script,$(1),$(2)) \
+	@$$(call level_env,$(1)) THREADS=$$(call stage_threads,$(2)) STAGE=$(2) \
+	  $$(call pnr_run,$$(call stage_threads,$(2))) $$(call stage_script,$(1),$(2)) \
 	  > build/$($(1)_DESIGN)/logs/$(2).log 2>&1 || { tail -40 build/$($(1)_DESIGN)/logs/$(2).log; exit 1; }
 
 .PHONY: $(1)-$(word 2,$(subst _, ,$(2)))
 $(1)-$(word 2,$(subst _, ,$(2))): build/$($(1)_DESIGN)/$(2).odb
+endef
+
+
+# Timing of a stage in each sign-off mode, one session a mode
+SIGNOFF_MODES := func shift capture
+define stage_modes
+build/$($(1)_DESIGN)/reports/$(2)_modes.rpt: build/$($(1)_DESIGN)/$(2).odb flow/common/mode_timing.tcl $($(1)_SDC) $($(1)_SDC_MODES)
+	@echo "$(1) $(2): timing in modes $(SIGNOFF_MODES)"
+	@rm -f $$@.new
+	@for mode in $(SIGNOFF_MODES); do \
+	  $$(call level_env,$(1)) STAGE=$(2) MODE=$$$$mode $$(PNR_RUN) flow/common/mode_timing.tcl \
+	    > build/$($(1)_DESIGN)/logs/$(2)_$$$$mode.log 2>&1 || { tail -20 build/$($(1)_DESIGN)/logs/$(2)_$$$$mode.log; exit 1; }; \
+	  sed -n '2,/^hold_tns_ps/p' build/$($(1)_DESIGN)/reports/$(2)_$$$${mode}_timing.rpt | sed "s/^/$$$${mode}_/" >> $$@.new; \
+	done
+	@mv $$@.new $$@
+
+.PHONY: $(1)-$(word 2,$(subst _, ,$(2)))-modes
+$(1)-$(word 2,$(subst _, ,$(2)))-modes: build/$($(1)_DESIGN)/reports/$(2)_modes.rpt
+endef
+
+define stage_image
+build/$($(1)_DESIGN)/$(2).png: build/$($(1)_DESIGN)/$(2).odb flow/common/image.tcl
+	@$$(call level_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen $$(IMAGE_TOOL) -no_splash -exit flow/common/image.tcl \
+	  > build/$($(1)_DESIGN)/logs/image_$(2).log 2>&1 || { tail -20 build/$($(1)_DESIGN)/logs/image_$(2).log; exit 1; }
 endef
 
 define level_rules
@@ -72,12 +121,23 @@ $(1)-synth: build/$($(1)_DESIGN)/1_synth.v
 
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(1),$(stage))))
 
-$(1): $(1)-$(word 2,$(subst _, ,$(LAST_STAGE)))
+$(1): $(1)-gds build/$($(1)_DESIGN)/reports/$(LAST_STAGE)_modes.rpt
 
-# Picture of the last stage, drawn from its DEF by the open tool
-build/$($(1)_DESIGN)/$(LAST_STAGE).png: build/$($(1)_DESIGN)/$(LAST_STAGE).odb flow/common/image.tcl
-	@$$(call level_env,$(1)) STAGE=$(LAST_STAGE) QT_QPA_PLATFORM=offscreen $$(IMAGE_TOOL) -no_splash -exit flow/common/image.tcl \
-	  > build/$($(1)_DESIGN)/logs/image.log 2>&1 || { tail -20 build/$($(1)_DESIGN)/logs/image.log; exit 1; }
+# Final layout: the routed DEF with the cells' and blocks' own layouts
+build/$($(1)_DESIGN)/$(LAST_STAGE).gds: build/$($(1)_DESIGN)/$(LAST_STAGE).odb flow/common/merge_gds.py $($(1)_GDS)
+	@echo "$(1) gds: flow/common/merge_gds.py"
+	@$$(PYTHON_EXE) flow/common/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def build/$($(1)_DESIGN)/$(LAST_STAGE).def --out $$@ \
+	  --lef $(CELL_LEFS) $($(1)_MACRO_LEFS) --gds $(CELL_GDS) $($(1)_GDS) --empty $(EMPTY_GDS_CELLS) \
+	  > build/$($(1)_DESIGN)/logs/gds.log 2>&1 || { tail -20 build/$($(1)_DESIGN)/logs/gds.log; exit 1; }
+
+.PHONY: $(1)-gds
+$(1)-gds: build/$($(1)_DESIGN)/$(LAST_STAGE).gds
+
+$(foreach stage,4_cts 5_route 5_eco 6_finish,$(eval $(call stage_modes,$(1),$(stage))))
+
+# Pictures of the placed and the last stage, drawn from their DEF by the open tool
+$(foreach stage,$(PLACED_STAGE) $(LAST_STAGE),$(eval $(call stage_image,$(1),$(stage))))
 
 $(1)-image: build/$($(1)_DESIGN)/$(LAST_STAGE).png
 
@@ -87,14 +147,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Hand-off views of the placed slice, one session per corner
+# Hand-off views of the routed slice, one session per corner
 SLICE_VIEW_FILES := build/stlb_slice/views/stlb_slice.lef \
   $(foreach corner,slow fast typical,build/stlb_slice/views/stlb_slice_$(corner).lib)
 .PHONY: slice-views
 slice-views: $(SLICE_VIEW_FILES)
 
 build/stlb_slice/views.stamp: build/stlb_slice/$(LAST_STAGE).odb FORCE
-	@$(STAMP) $@ build/stlb_slice/$(LAST_STAGE).odb flow/common/setup.tcl flow/common/abstract.tcl \
+	@$(STAMP) $@ build/stlb_slice/$(LAST_STAGE).odb build/stlb_slice/$(LAST_STAGE).spef flow/common/setup.tcl flow/common/stage_timing.tcl flow/common/abstract.tcl \
 	  flow/common/timing_view.tcl $(slice_SDC) $(slice_SDC_MODES) --set 'PNR=$(PNR_RUN)'
 
 build/stlb_slice/views/stlb_slice.lef: build/stlb_slice/views.stamp
@@ -114,7 +174,8 @@ FORCE:
 # Continuous integration: function, the flow as far as it goes, and the checks on its results
 SIGNOFF ?= signoff
 CI_LEVELS := slice top
-.PHONY: ci ci-function ci-flow ci-checks ci-model-tests $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level))
+.PHONY: ci ci-function ci-flow ci-checks ci-model-tests \
+  $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-layout-$(level) ci-equivalence-$(level))
 
 ci: ci-model-tests ci-function ci-flow ci-checks
 
@@ -127,37 +188,54 @@ ci-function:
 
 ci-flow: slice slice-views top
 
-ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-equivalence-$(level) ci-equivalence-mutant-$(level)) ci-own-checks
+ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-layout-$(level) ci-equivalence-$(level) ci-equivalence-mutant-$(level)) ci-own-checks ci-flat
 
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow
-	$(SIGNOFF) run signoff/stlb_$*.toml --early build/stlb_$*/$(LAST_STAGE).def --out build/ci/$*_early
+	$(SIGNOFF) run signoff/stlb_$*.toml --early build/stlb_$*/$(PLACED_STAGE).def --out build/ci/$*_early
 
 # The floorplan check must pass on the placed design and fail on a copy with one macro turned
 $(addprefix ci-floorplan-,$(CI_LEVELS)): ci-floorplan-%: ci-flow
-	$(PYTHON) flow/check_floorplan.py $* build/stlb_$*/$(LAST_STAGE).def --start build/stlb_$*/2_floorplan.def
+	$(PYTHON) flow/check_floorplan.py $* build/stlb_$*/$(PLACED_STAGE).def --start build/stlb_$*/2_floorplan.def
 	@mkdir -p build/ci
 	sed -E '0,/fakeram[0-9_x]+ \+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \) (N|FN)/s//&_TURNED/' \
-	  build/stlb_$*/$(LAST_STAGE).def | sed -E 's/ (N|FN)_TURNED ;/ S ;/' > build/ci/$*_turned.def
+	  build/stlb_$*/$(PLACED_STAGE).def | sed -E 's/ (N|FN)_TURNED ;/ S ;/' > build/ci/$*_turned.def
 	! $(PYTHON) flow/check_floorplan.py $* build/ci/$*_turned.def --start build/stlb_$*/2_floorplan.def > build/ci/$*_turned.log
 	grep -q "^MISS .*orientation S" build/ci/$*_turned.log
 
+# The layout check must pass on the routed design, faults listed as pending
+# aside, and fail on a copy of its reports with one supply pin unconnected
+$(addprefix ci-layout-,$(CI_LEVELS)): ci-layout-%: ci-flow
+	$(PYTHON) flow/check_layout.py $* --stage $(LAST_STAGE) --lef $($*_MACRO_LEFS)
+	@rm -rf build/ci/$*_unconnected && mkdir -p build/ci/$*_unconnected/reports build/ci/$*_unconnected/logs
+	sed -E 's/^unconnected_supply_pins .*/unconnected_supply_pins 1/' build/stlb_$*/reports/$(LAST_STAGE)_summary.rpt \
+	  > build/ci/$*_unconnected/reports/$(LAST_STAGE)_summary.rpt
+	cp build/stlb_$*/reports/$(LAST_STAGE)_check_setup.rpt build/ci/$*_unconnected/reports/
+	cp build/stlb_$*/logs/$(LAST_STAGE).log build/ci/$*_unconnected/logs/
+	ln -s $(abspath build/stlb_$*/$(LAST_STAGE).def) build/ci/$*_unconnected/$(LAST_STAGE).def
+	! $(PYTHON) flow/check_layout.py $* --stage $(LAST_STAGE) --build build/ci/$*_unconnected --lef $($*_MACRO_LEFS) \
+	  > build/ci/$*_unconnected.log
+	grep -q "^MISS stlb_$*:grid " build/ci/$*_unconnected.log
+
 $(addprefix ci-equivalence-,$(CI_LEVELS)): ci-equivalence-%: ci-flow
-	$(PYTHON) tools/equivalence.py $* build/stlb_$*/$(LAST_STAGE).v
+	$(PYTHON) tools/equivalence.py $* build/stlb_$*/$(NETLIST_STAGE).v
 
 # The equivalence check must fail on a copy of the netlist with one gate changed
 .PHONY: $(addprefix ci-equivalence-mutant-,$(CI_LEVELS))
 $(addprefix ci-equivalence-mutant-,$(CI_LEVELS)): ci-equivalence-mutant-%: ci-equivalence-%
 	@mkdir -p build/ci
-	! $(PYTHON) tools/equivalence.py $* build/stlb_$*/$(LAST_STAGE).v --mutate layout > build/ci/$*_equivalence_mutant.log
+	! $(PYTHON) tools/equivalence.py $* build/stlb_$*/$(NETLIST_STAGE).v --mutate layout > build/ci/$*_equivalence_mutant.log
 	grep -q "^EQUIVALENCE FAIL: .* layout not equivalent" build/ci/$*_equivalence_mutant.log
 
 # Small copies of the layout pictures for the run records and the README
-RUN_IMAGES := runs/images/stlb_slice_placed.png runs/images/stlb_top_placed.png runs/images/stlb_top_congestion.png
+RUN_IMAGES := runs/images/stlb_slice_placed.png runs/images/stlb_top_placed.png runs/images/stlb_top_congestion.png \
+  runs/images/stlb_slice_routed.png runs/images/stlb_top_routed.png
 .PHONY: run-images
 run-images: $(RUN_IMAGES)
 
-runs/images/stlb_slice_placed.png: build/stlb_slice/$(LAST_STAGE).png
-runs/images/stlb_top_placed.png: build/stlb_top/$(LAST_STAGE).png
+runs/images/stlb_slice_placed.png: build/stlb_slice/$(PLACED_STAGE).png
+runs/images/stlb_top_placed.png: build/stlb_top/$(PLACED_STAGE).png
+runs/images/stlb_slice_routed.png: build/stlb_slice/$(LAST_STAGE).png
+runs/images/stlb_top_routed.png: build/stlb_top/$(LAST_STAGE).png
 runs/images/stlb_top_congestion.png: build/stlb_top/3_place_congestion.png
 $(RUN_IMAGES):
 	@mkdir -p $(@D)
@@ -167,3 +245,8 @@ $(RUN_IMAGES):
 .PHONY: ci-own-checks
 ci-own-checks: ci-flow
 	$(MAKE) checks
+
+# Flat clock and timing checks on the last stage of both levels
+.PHONY: ci-flat
+ci-flat: ci-flow
+	$(MAKE) flat FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE)

@@ -140,6 +140,11 @@ def macro_boxes(design, sizes):
     return boxes
 
 
+def is_scan_out_gate(instance, master):
+    # the AND with test_mode that ends each chain
+    return master.startswith("AND2") and re.fullmatch(r"scan_out_[0-9]+_gate", instance) is not None
+
+
 # scan chains traced from scan_in to scan_out through buffers and inverters
 def trace_chain(design, start_pin, end_pin):
     by_terminal = {}
@@ -163,7 +168,7 @@ def trace_chain(design, start_pin, end_pin):
                     stops.append(("PIN", pin))
                 elif pin == "SI":
                     stops.append((instance, pin))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                elif pin == "A" and (re.match(r"(BUF|INV|HB)", master) or is_scan_out_gate(instance, master)):
                     frontier.append(by_terminal.get((instance, "Y")))
         return stops
 
@@ -321,7 +326,7 @@ def main():
                     if (instance, pin) == target:
                         return True
                     master = placed["components"].get(instance, {}).get("master", "")
-                    if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                    if pin == "A" and (re.match(r"(BUF|INV|HB)", master) or is_scan_out_gate(instance, master)):
                         frontier.append(by_terminal.get((instance, "Y")))
                     elif pin == "D" and "u_scan_stage" in instance:
                         frontier.append(by_terminal.get((instance, "QN"), by_terminal.get((instance, "Q"))))

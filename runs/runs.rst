@@ -5,12 +5,12 @@ Each row is a run of the flow that decided something, and its record is the
 ``.rst`` file named in the first column. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and the 25 ps setup and 8 ps hold uncertainty,
 on ideal clocks until the clock tree is built. Hold is read at the fast
-corner before any hold repair. Routing shows the global route of the placed
+corner, before any hold repair for placed runs and after it for routed ones. Routing shows the global route of the placed
 design: up to run 03 the peak demand of its most crowded cell against what
 detailed routing fills with ease, from run 04 the number of congested cells in
 the congestion report. Area is that of cells and macros, and utilization is
-that area over the core. No run reached detailed routing, so there is no DRC
-count yet.
+that area over the core. The DRC count is that of the router's own check
+after detailed routing.
 
 ================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
 Run               Level   Stage     WNS (ps)  TNS (ps)  Hold      Routing      DRC     Cells   Area (um2)  Util.
@@ -24,6 +24,8 @@ slice_place_05    slice   3_place   +22.6     0         -10.2     0 congested  n
 slice_place_06    slice   3_place   +15.9     0         -10.4     0 congested  n/a     50,633  16,889      69%
 slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n/a     50,959  16,911      69%
 slice_place_08    slice   3_place   +24.9     0         -2.0      0 congested  n/a     50,874  16,922      69%
+slice_route_01    slice   6_finish  +26.2     0         +10.7     0 congested  0       57,625  17,807      73%
+slice_route_02    slice   6_finish  +17.9     0         +9.6      0 congested  0       55,147  17,610      72%
 top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a     n/a     116,443     85%
 top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a     n/a     116,554     85%
 top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a     n/a     118,264     86%
@@ -33,18 +35,27 @@ top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n
 top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a     75,222  118,704     87%
 top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a     71,118  118,289     86%
 top_place_07      top     3_place   -210.4    -5,294    -3.8      0 congested  n/a     80,393  119,784     87%
+top_route_01      top     5_route   -282.0    n/a       n/a       0 congested  230     n/a     n/a         n/a
+top_route_02      top     5_route   +23.9     0         +10.6     0 congested  258     n/a     n/a         n/a
+top_route_03      top     5_route   +11.5     0         +10.5     0 congested  255     n/a     n/a         n/a
+top_route_04      top     5_route   -96.4     n/a       n/a       overflow     n/a     n/a     n/a         n/a
+top_route_05      top     6_finish  -93.2     -1,235    +5.7      0 congested  0       88,172  121,086     88%
 ================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
 
 Runs 01a and 01 are recorded in ``slice_place_01.rst``, runs 02 and 03 in
 ``slice_place_02.rst``, runs 04 and 05 in ``slice_place_04.rst``, run 06 in
-``slice_place_06.rst``, run 07 in ``slice_place_07.rst`` and run 08 in ``slice_place_08.rst``. The log
-lines of synthesis and global routing that these records rest on are kept in
-``tools/logs/slice_place.txt``.
+``slice_place_06.rst``, run 07 in ``slice_place_07.rst``, run 08 in
+``slice_place_08.rst``, and the routed slices 01 and 02 in
+``slice_route_01.rst``. The log lines of synthesis and global routing that
+these records rest on are kept in ``tools/logs/slice_place.txt``.
 
 Top runs 01a and 01 are recorded in ``top_place_01.rst``, run 02 in
 ``top_place_02.rst``, runs 03a and 03 in ``top_place_03.rst``, run 04 in
-``top_place_04.rst``, run 05 in ``top_place_05.rst`` and run 06 in
-``top_place_06.rst``. A top's area and utilization count the four slices as
+``top_place_04.rst``, run 05 in ``top_place_05.rst``, run 06 in
+``top_place_06.rst``, the routed run 01 in ``top_route_01.rst`` and runs 02
+to 05 in ``top_route_02.rst``. The routing runs 01 to 04 were stopped or
+failed before extraction, so their slack is that of the global routes after
+repair. A top's area and utilization count the four slices as
 macros over the whole core. The band's own utilization is in each record,
 and the tool lines that the top records rest on are in
 ``tools/logs/top_place.txt``.

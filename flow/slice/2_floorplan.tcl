@@ -56,9 +56,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Power grid
 # M1 and M2 rails, M5 straps over the whole slice, and M6 straps that are the
-# slice's supply pins. Over the SRAMs the M5 straps stand at 2.16 um, so that
-# the macros' M4 supply bars get enough vias: at 5.4 um the narrow macros
-# (the large-page one most) dropped over 1% at their own current.
+# slice's supply pins. The top's M7 straps cross every M6 strap, so the 5.4 um
+# pin pitch puts a feed within 2.7 um of any point on M5.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -66,15 +65,26 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name slice -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+# The offset puts a strap pair within 0.8 um of the row ends at both tag
+# columns' pin edges (x = 69.54 and 132.64). The SRAM clock buffers sit there,
+# and a rail end fed from one side only lost up to 3.7 mV.
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.12
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
-define_pdn_grid -name sram -macro -cells {fakeram.*} -halo 1.0
+
+# SRAM grids
+# The macros' M4 supply bars get M5 straps at 2.16 um. The large-page macro
+# draws 5 mA on 6 um of bars, so its straps stand at 0.864 um.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x34} -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+define_pdn_grid -name large_sram -macro -cells {fakeram_32x46} -halo 1.0
+add_pdn_stripe -grid large_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.864 -offset 0.3
+add_pdn_connect -grid large_sram -layers {M4 M5}
+add_pdn_connect -grid large_sram -layers {M5 M6}
 pdngen
 
 # Pins

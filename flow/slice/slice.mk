@@ -18,3 +18,4 @@ slice_MACRO_LEFS := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro)
 slice_MACRO_LIBS_SLOW := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 slice_MACRO_LIBS_FAST := $(slice_MACRO_LIBS_SLOW)
 slice_MACRO_LIBS_TYPICAL := $(slice_MACRO_LIBS_SLOW)
+slice_GDS :=

@@ -225,7 +225,24 @@ foreach north_core {0 1 2 3} start {240.0 285.0 330.0 375.0} {
         incr members
       }
     }
-    puts "floorplan: core_port$core guide [format %.1f $x0]-[format %.1f $x1] x [format %.1f $y0]-[format %.1f $y1], $members cells"
+    # The port's clock gates carry top-level names. Left outside, they and
+    # their tree buffers piled up along the guide's edge, where detailed
+    # routing stalled on M2 spacing, so each joins the guide of the port whose
+    # registers it clocks.
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set clock_net [[$inst findITerm GCLK] getNet]
+      if {$clock_net eq "NULL"} continue
+      foreach sink [$clock_net getITerms] {
+        if {[string match "u_core_port$core.*" [[$sink getInst] getName]]} {
+          $region addInst $inst
+          incr gates
+          break
+        }
+      }
+    }
+    puts "floorplan: core_port$core guide [format %.1f $x0]-[format %.1f $x1] x [format %.1f $y0]-[format %.1f $y1], $members cells, $gates clock gates"
   }
 }
 

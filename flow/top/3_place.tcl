@@ -10,6 +10,41 @@ source flow/top/3_place_scan.tcl
 # Timed placement of the stitched netlist
 global_placement -incremental -timing_driven -routability_driven -density 0.6
 
+# Room at the guide edges
+# The placer keeps other cells out of the core port guides, so the crossbars
+# pile up along each guide's inner edge, at up to 90% in the rows there, and
+# detailed routing stalled on M2 spacing in those rows. Cells within ten rows
+# outside a guide get two sites of padding on each side, which the legalizer
+# then spreads into the emptier rows next to them.
+set reach [ord::microns_to_dbu 2.7]
+set crowded {}
+set block [ord::get_db_block]
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+foreach region [$block getRegions] {
+  if {![string match core_port* [$region getName]]} continue
+  foreach box [$region getBoundaries] {
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set side [expr {[$box yMin] > $middle ? "below" : "above"}]
+    if {$side eq "below"} {
+      set y0 [expr {[$box yMin] - $reach}]
+      set y1 [$box yMin]
+    } else {
+      set y0 [$box yMax]
+      set y1 [expr {[$box yMax] + $reach}]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} continue
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend crowded [sta::db_inst_to_sta $inst]
+      }
+    }
+  }
+}
+puts "place: [llength $crowded] cells padded along the guide edges"
+set_placement_padding -instances $crowded -left 2 -right 2
+
 # Port buffers, repair and legalization
 # Every switching port gets a buffer of its own, which sign-off asks for.
 buffer_ports

@@ -25,3 +25,7 @@ build/stlb_top/3_place_congestion.png: build/stlb_top/3_place.odb flow/top/conge
 
 .PHONY: top-congestion
 top-congestion: build/stlb_top/3_place_congestion.png
+
+# The slice's own layout goes into the top's GDS
+SLICE_GDS ?= build/stlb_slice/6_finish.gds
+top_GDS := $(SLICE_GDS)

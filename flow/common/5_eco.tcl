@@ -1,0 +1,71 @@
+# Timing ECO on the routed database: repair on extracted parasitics, then route the changes
+
+source flow/common/setup.tcl
+source flow/common/stage_timing.tcl
+set_thread_count $::env(THREADS)
+load_clocked_stage 5_route
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+read_constraints_again
+# Setup of the static scan controls is left out, as in the routing stage.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set before_setup [worst_slack -max]
+set before_hold [worst_slack -min]
+set eco_lines [list [format "eco_before_setup_worst_slack_ps %.1f" $before_setup] \
+  [format "eco_before_hold_worst_slack_ps %.1f" $before_hold]]
+
+# The routed database passes through unchanged when it meets timing
+if {$before_setup >= 0 && $before_hold >= 0} {
+  puts "eco: timing met on the routed database, nothing to change"
+  save_stage 5_eco
+  file copy -force $build/5_route.spef $build/5_eco.spef
+  file copy -force $reports/5_route_drc.rpt $reports/5_eco_drc.rpt
+  lappend eco_lines "eco_changed_cells 0"
+} else {
+  # Repairs and their routes
+  # Unchanged cells are locked, so that only new and resized cells move.
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -skip_last_gasp
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  lappend eco_lines "eco_changed_cells [expr {[llength [$block getInsts]] - $cells_before}]"
+
+  save_stage 5_eco
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_eco.spef
+  }
+  read_constraints_again
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# Routing figures
+set violations 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+  set drc [open $reports/5_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+lappend eco_lines "router_violations $violations"
+report_checks -path_delay max -group_path_count 30 -format full_clock_expanded > $reports/5_eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/5_eco_hold.rpt
+write_stage_summary 5_eco $eco_lines

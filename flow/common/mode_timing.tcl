@@ -1,0 +1,39 @@
+# Timing of a stage in one sign-off mode, setup at the slow corner and hold at both
+
+source flow/common/setup.tcl
+source flow/common/stage_timing.tcl
+set stage $::env(STAGE)
+set mode $::env(MODE)
+read_db $build/$stage.odb
+
+# The mode's own SDC, read as sign-off reads it: the scan controls stay as
+# the mode sets them.
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
+source $platform/setRC.tcl
+set_clock_wire_rc
+set ::clock_tree_built 1
+set sdc constraints/${design}_$mode.sdc
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set spef $build/$stage.spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set summary [open $reports/${stage}_${mode}_timing.rpt w]
+puts $summary "mode $mode"
+puts $summary [format "setup_worst_slack_ps %.1f" [worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+foreach corner {slow fast} {
+  puts $summary [format "hold_%s_worst_slack_ps %.1f" $corner [worst_slack -min -scene $corner]]
+}
+puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+close $summary
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $reports/${stage}_${mode}_timing.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $reports/${stage}_${mode}_timing.rpt
