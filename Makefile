@@ -250,3 +250,29 @@ ci-own-checks: ci-flow
 .PHONY: ci-flat
 ci-flat: ci-flow
 	$(MAKE) flat FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE)
+
+# Sign-off of every level from a clean build: the layout to GDS, the sign-off
+# command whole (the slice first, since the top reads its run), then the
+# project's own checks. A failing step does not stop the next ones, and the
+# target fails at the end if any of them failed.
+.PHONY: signoff handoff
+signoff:
+	@status=0; \
+	$(MAKE) slice slice-views || status=1; \
+	$(SIGNOFF) run signoff/stlb_slice.toml || status=1; \
+	$(MAKE) top || status=1; \
+	$(SIGNOFF) run signoff/stlb_top.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k flat FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE) || status=1; \
+	exit $$status
+
+# Hand-off views of the slice and the top for chip integration
+HANDOFF_DIR := build/handoff
+handoff: slice slice-views top
+	@mkdir -p $(HANDOFF_DIR)/stlb_slice $(HANDOFF_DIR)/stlb_top
+	cp build/stlb_slice/$(LAST_STAGE).gds build/stlb_slice/$(LAST_STAGE).spef $(SLICE_VIEW_FILES) $(HANDOFF_DIR)/stlb_slice/
+	cp build/stlb_slice/$(NETLIST_STAGE).v $(HANDOFF_DIR)/stlb_slice/stlb_slice.v
+	cp constraints/stlb_slice*.sdc $(HANDOFF_DIR)/stlb_slice/
+	cp build/stlb_top/$(LAST_STAGE).gds build/stlb_top/$(LAST_STAGE).spef $(HANDOFF_DIR)/stlb_top/
+	cp build/stlb_top/$(NETLIST_STAGE).v $(HANDOFF_DIR)/stlb_top/stlb_top.v
+	cp constraints/stlb_top*.sdc $(HANDOFF_DIR)/stlb_top/

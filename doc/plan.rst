@@ -789,7 +789,20 @@ Die
 The die is 419.064 by 334.800 um, 140,302.6272 um², with an aspect ratio of
 1.252:1. top_place_06 placed the top at full size on this outline, with the
 band from y = 126.36 to 208.44 um and the reverse-index row from x = 12.96 to
-219.40 um. This outline, 140,302.6 um², is the one to be frozen at RTL freeze.
+219.40 um. This outline, 140,302.6 um², is frozen with the RTL (below) and
+is the goal on the die area.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 08d4269, after the timing round at the top, the
+large-page replacement fix that the testbench found and the routed layouts of
+both levels. The outline above follows from the slices of that RTL: a slice of
+202.176 by 124.200 um holds its cells at 63.7% starting utilization
+(flow/check_cells.py on the routed slice of the freeze), the channel between
+the west and east slices is 10.392 um, and the die is 419.064 by 334.800 um
+(1.252:1), 140,302.6 um². From here on an RTL change needs its reason from a
+report, a review or a failing test, given in its commit.
 
 Band tracks
 ~~~~~~~~~~~
