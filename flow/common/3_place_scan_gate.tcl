@@ -21,9 +21,17 @@ proc gate_scan_out {block port_name last_net last_inst} {
   [$gate findITerm B] connect $mode_net
   set gated [odb::dbNet_create $block "${index}_gated"]
   [$gate findITerm Y] connect $gated
-  [$block findBTerm $port_name] connect $gated
+
+  # A port must not meet logic directly, so a buffer drives it
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${index}_buffer"]
+  [$buffer findITerm A] connect $gated
+  set port_net [odb::dbNet_create $block "${index}_port"]
+  [$buffer findITerm Y] connect $port_net
+  [$block findBTerm $port_name] connect $port_net
 
   set location [$last_inst getLocation]
-  $gate setLocation [lindex $location 0] [lindex $location 1]
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+  }
 }
