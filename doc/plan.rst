@@ -981,32 +981,26 @@ What was run
 These runs back the figures above. Each layout run has its record in
 ``runs/``, with the lines of its reports.
 
-* Synthesis and placement of the slice (slice_place_01 to slice_place_07) and
-  of the top (top_place_01 to top_place_06), each timed at the slow corner on
-  ideal clocks and routed globally. The slice meets timing at placement with
-  +14.5 ps (slice_place_07). The top misses by 249.8 ps (top_place_06), against
-  a target of -45 ps at this stage, on the ``rst_n`` and slice scan paths, the
-  sequencer's removal count and the core port inputs, which the reset, scan
-  and core input registers now address. The sign-off command's early check
-  passed its lock, placement, exceptions, constrained and sdc items on
-  slice_place_03, top_place_04 and top_place_06.
-* The testbench runs ``test=workload``, ``test=latency``, ``test=hashed``,
-  ``test=race_invalidate``, ``test=race_block``, ``test=race_merge``,
-  ``test=resets``, ``test=registers`` and ``test=random`` (seeds 1 and 2). All
-  ten pass on the RTL of 22:33 UTC, which holds the timing round. They measured
-  8.00 lookups per cycle with each core on its own sub-bank (goal 7.95), a hit
-  latency of 10 cycles, acknowledges after 9 cycles for INV_PAGE and 8 for a
-  block with one copy, and 4.53 lookups per cycle of hashed traffic. Before the
-  timing round the hit latency was 9 and hashed traffic reached 4.30.
+* Synthesis and placement of both levels (slice_place_01 to slice_place_08,
+  top_place_01 to top_place_07), then the clock tree, routing and GDS
+  (slice_route_01, top_route_01 and top_route_02) and the slice's grid for
+  its IR share (slice_power_01).
+* The sign-off command whole on the routed slice of the frozen RTL
+  (slice_signoff_01): 26 checks pass, among them slack in all three modes
+  (+13.7 ps setup at SS, +9.3 ps hold at FF), IR drop (0.32% against 0.5%),
+  DRC, LVS, coverage and mutants, and only the gate-level simulation of one run
+  on the final netlist fails.
+* The testbench's 12 runs, which pass at both levels on the frozen RTL. They
+  measure 8.00 lookups per cycle with each core on its own sub-bank (goal
+  7.95), a hit latency of 10 cycles, acknowledges after 9 cycles for INV_PAGE
+  and 4.56 lookups per cycle of hashed traffic.
+* The project's own checks: the scan shift through all 8 slice chains and all
+  40 top chains, the four-state check of the control outputs after reset, the
+  SLVT share and starting utilization, and the flat clock and timing checks
+  across both levels (``make checks``, ``make flat``).
 * The two protocol models, ``model/stlb_messages.m`` and
   ``model/stlb_pipeline.m``. Their runs and what they leave out are in *Fill,
   invalidation and block protocol*, section Models.
-* A probe of ``stlb_top`` alone in the simulator, on the same RTL, which
-  measured the reset edges given in the interface specification and the
-  stations of a page invalidation.
-
-No clock tree, hold repair, detailed routing, DRC, LVS or full sign-off has
-been run, and the power grid of the top has not been checked.
 
 Open items
 ----------

@@ -45,7 +45,9 @@ if {$before_setup >= 0 && $before_hold >= 0} {
   check_placement
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # A stalled route ends inside the CI time, as in the routing stage
+  set route_passes [expr {$::env(LEVEL) eq "top" ? 24 : 64}]
+  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
   lappend eco_lines "eco_changed_cells [expr {[llength [$block getInsts]] - $cells_before}]"
 
   save_stage 5_eco

@@ -40,7 +40,11 @@ set repaired_setup [worst_slack -max]
 set repaired_hold [worst_slack -min]
 
 # Detailed route
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The top's route stays near 150 violations for about ten passes and then
+# closes (13 left after 12 passes in top_route_06). Its passes are bounded so
+# that a route that stalls ends inside the CI time.
+set route_passes [expr {$::env(LEVEL) eq "top" ? 24 : 64}]
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 check_antennas -report_file $reports/5_route_antenna.rpt
 
 save_stage 5_route

@@ -1,0 +1,17 @@
+name,figure,value
+stlb_slice,bench_hashed_lookups_per_cycle,4.56
+stlb_slice,bench_hit_latency_cycles,10
+stlb_slice,bench_invalidation_ack_cycles,9
+stlb_slice,bench_lookups_per_cycle,8
+stlb_slice,cell_area_um2,8886.47
+stlb_slice,core_area_um2,24410
+stlb_slice,die_area_um2,25110.3
+stlb_slice,excepted_endpoints,0
+stlb_slice,exceptions,6
+stlb_slice,hold_slack_ns,0.009
+stlb_slice,period_ns,0.9
+stlb_slice,power_mw,94.2978
+stlb_slice,setup_slack_ns,0.009571
+stlb_slice,synth_cells,45506
+stlb_slice,timed_endpoints,71251
+stlb_slice,wire_length_um,448973
