@@ -26,6 +26,8 @@ slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n
 slice_place_08    slice   3_place   +24.9     0         -2.0      0 congested  n/a     50,874  16,922      69%
 slice_route_01    slice   6_finish  +26.2     0         +10.7     0 congested  0       57,625  17,807      73%
 slice_route_02    slice   6_finish  +17.9     0         +9.6      0 congested  0       55,147  17,610      72%
+slice_power_01    slice   6_finish  +15.4     0         +9.8      0 congested  0       55,406  n/a         n/a
+slice_signoff_01  slice   6_finish  +13.7     0         +9.3      0 congested  0       55,123  17,555      72%
 top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a     n/a     116,443     85%
 top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a     n/a     116,554     85%
 top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a     n/a     118,264     86%
@@ -45,8 +47,10 @@ top_route_05      top     6_finish  -93.2     -1,235    +5.7      0 congested  0
 Runs 01a and 01 are recorded in ``slice_place_01.rst``, runs 02 and 03 in
 ``slice_place_02.rst``, runs 04 and 05 in ``slice_place_04.rst``, run 06 in
 ``slice_place_06.rst``, run 07 in ``slice_place_07.rst``, run 08 in
-``slice_place_08.rst``, and the routed slices 01 and 02 in
-``slice_route_01.rst``. The log lines of synthesis and global routing that
+``slice_place_08.rst``, the routed slices 01 and 02 in
+``slice_route_01.rst``, the slice grid run in ``slice_power_01.rst`` and the
+whole sign-off of the frozen slice in ``slice_signoff_01.rst`` (its slack is
+sign-off's). The log lines of synthesis and global routing that
 these records rest on are kept in ``tools/logs/slice_place.txt``.
 
 Top runs 01a and 01 are recorded in ``top_place_01.rst``, run 02 in
