@@ -188,7 +188,7 @@ ci-function:
 
 ci-flow: slice slice-views top
 
-ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-layout-$(level) ci-equivalence-$(level) ci-equivalence-mutant-$(level)) ci-own-checks ci-flat
+ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-layout-$(level) ci-equivalence-$(level) ci-equivalence-mutant-$(level)) ci-own-checks
 
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow
 	$(SIGNOFF) run signoff/stlb_$*.toml --early build/stlb_$*/$(PLACED_STAGE).def --out build/ci/$*_early
@@ -246,7 +246,9 @@ $(RUN_IMAGES):
 ci-own-checks: ci-flow
 	$(MAKE) checks
 
-# Flat clock and timing checks on the last stage of both levels
+# Flat clock and timing checks on the last stage of both levels. They stay out
+# of CI because their figures follow the top's detailed route, which does not
+# repeat exactly from run to run; make signoff runs them.
 .PHONY: ci-flat
 ci-flat: ci-flow
 	$(MAKE) flat FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE)

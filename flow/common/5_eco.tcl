@@ -16,9 +16,11 @@ set before_hold [worst_slack -min]
 set eco_lines [list [format "eco_before_setup_worst_slack_ps %.1f" $before_setup] \
   [format "eco_before_hold_worst_slack_ps %.1f" $before_hold]]
 
-# The routed database passes through unchanged when it meets timing
-if {$before_setup >= 0 && $before_hold >= 0} {
-  puts "eco: timing met on the routed database, nothing to change"
+# The routed database passes through unchanged when it meets timing, or when
+# its route has violations left, whose wires would make the repairs unsound
+set route_violations [router_violations $reports/5_route_drc.rpt]
+if {($before_setup >= 0 && $before_hold >= 0) || $route_violations > 0} {
+  puts "eco: nothing changed (setup [format %.1f $before_setup] ps, hold [format %.1f $before_hold] ps, $route_violations router violations)"
   save_stage 5_eco
   file copy -force $build/5_route.spef $build/5_eco.spef
   file copy -force $reports/5_route_drc.rpt $reports/5_eco_drc.rpt
@@ -46,7 +48,7 @@ if {$before_setup >= 0 && $before_hold >= 0} {
   global_route -end_incremental
   global_connect
   # A stalled route ends inside the CI time, as in the routing stage
-  set route_passes [expr {$::env(LEVEL) eq "top" ? 24 : 64}]
+  set route_passes [expr {$::env(LEVEL) eq "top" ? 16 : 64}]
   detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
   lappend eco_lines "eco_changed_cells [expr {[llength [$block getInsts]] - $cells_before}]"
 

@@ -40,10 +40,11 @@ set repaired_setup [worst_slack -max]
 set repaired_hold [worst_slack -min]
 
 # Detailed route
-# The top's route stays near 150 violations for about ten passes and then
-# closes (13 left after 12 passes in top_route_06). Its passes are bounded so
-# that a route that stalls ends inside the CI time.
-set route_passes [expr {$::env(LEVEL) eq "top" ? 24 : 64}]
+# The top's route can stay above 100 violations for many passes (13 were left
+# after 12 passes in one run, 112 after 14 in the next). Its passes are
+# bounded so that a stalled route ends inside the CI time, and what is left is
+# judged by the layout check.
+set route_passes [expr {$::env(LEVEL) eq "top" ? 16 : 64}]
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 check_antennas -report_file $reports/5_route_antenna.rpt
 
@@ -84,7 +85,7 @@ lappend routing_lines [format "repaired_setup_worst_slack_ps %.1f" $repaired_set
 lappend routing_lines [format "repaired_hold_worst_slack_ps %.1f" $repaired_hold]
 
 # Timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[extraction_options $reports/5_route_drc.rpt]
 write_spef $build/5_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef

@@ -33,7 +33,7 @@ if {[file exists $reports/6_finish_drc.rpt]} {
 
 # Parasitics and timing
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[extraction_options $reports/5_eco_drc.rpt]
 write_spef $build/6_finish.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_finish.spef

@@ -144,3 +144,24 @@ proc write_stage_summary {stage {extra {}}} {
   close $summary
   report_design_area >> $reports/${stage}_summary.rpt
 }
+
+# Router violations listed in a detailed-route report
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set drc [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+  return $count
+}
+
+# Extraction refuses a layout with shorts. A route that ends with violations
+# is still extracted, so that the stage reports its timing, and the violations
+# stay in the stage's summary for the layout check to judge.
+proc extraction_options {report} {
+  if {[router_violations $report] > 0} {
+    return {-allow_connection_faults}
+  }
+  return {}
+}
