@@ -37,6 +37,7 @@ top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n
 top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a     75,222  118,704     87%
 top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a     71,118  118,289     86%
 top_place_07      top     3_place   -210.4    -5,294    -3.8      0 congested  n/a     80,393  119,784     87%
+top_place_08      top     3_place   +113.1    0         -3.9      n/a          n/a     88,425  n/a         n/a
 top_route_01      top     5_route   -282.0    n/a       n/a       0 congested  230     n/a     n/a         n/a
 top_route_02      top     5_route   +23.9     0         +10.6     0 congested  258     n/a     n/a         n/a
 top_route_03      top     5_route   +11.5     0         +10.5     0 congested  255     n/a     n/a         n/a
@@ -56,7 +57,8 @@ these records rest on are kept in ``tools/logs/slice_place.txt``.
 Top runs 01a and 01 are recorded in ``top_place_01.rst``, run 02 in
 ``top_place_02.rst``, runs 03a and 03 in ``top_place_03.rst``, run 04 in
 ``top_place_04.rst``, run 05 in ``top_place_05.rst``, run 06 in
-``top_place_06.rst``, the routed run 01 in ``top_route_01.rst`` and runs 02
+``top_place_06.rst``, run 08 (the frozen RTL, its slack in the functional
+mode) in ``top_place_08.rst``, the routed run 01 in ``top_route_01.rst`` and runs 02
 to 05 in ``top_route_02.rst``. The routing runs 01 to 04 were stopped or
 failed before extraction, so their slack is that of the global routes after
 repair. A top's area and utilization count the four slices as
