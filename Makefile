@@ -246,12 +246,17 @@ $(RUN_IMAGES):
 ci-own-checks: ci-flow
 	$(MAKE) checks
 
+# The flat checks read the last stage of both levels with the flow's own
+# parasitics, which keep a route with violations left
+FLAT_ROUTED = FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE) \
+  FLAT_SLICE_SPEF=build/stlb_slice/$(LAST_STAGE).spef FLAT_TOP_SPEF=build/stlb_top/$(LAST_STAGE).spef
+
 # Flat clock and timing checks on the last stage of both levels. They stay out
 # of CI because their figures follow the top's detailed route, which does not
 # repeat exactly from run to run; make signoff runs them.
 .PHONY: ci-flat
 ci-flat: ci-flow
-	$(MAKE) flat FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE)
+	$(MAKE) flat $(FLAT_ROUTED)
 
 # Sign-off of every level from a clean build: the layout to GDS, the sign-off
 # command whole (the slice first, since the top reads its run), then the
@@ -265,7 +270,7 @@ signoff:
 	$(MAKE) top || status=1; \
 	$(SIGNOFF) run signoff/stlb_top.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k flat FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE) || status=1; \
+	$(MAKE) -k flat $(FLAT_ROUTED) || status=1; \
 	exit $$status
 
 # Hand-off views of the slice and the top for chip integration
