@@ -252,8 +252,8 @@ FLAT_ROUTED = FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE) \
   FLAT_SLICE_SPEF=build/stlb_slice/$(LAST_STAGE).spef FLAT_TOP_SPEF=build/stlb_top/$(LAST_STAGE).spef
 
 # Flat clock and timing checks on the last stage of both levels. They stay out
-# of CI because their figures follow the top's detailed route, which does not
-# repeat exactly from run to run; make signoff runs them.
+# of CI while the top's detailed route is not closed, since their figures move
+# with it; make signoff runs them.
 .PHONY: ci-flat
 ci-flat: ci-flow
 	$(MAKE) flat $(FLAT_ROUTED)

@@ -43,6 +43,7 @@ top_route_02      top     5_route   +23.9     0         +10.6     0 congested  2
 top_route_03      top     5_route   +11.5     0         +10.5     0 congested  255     n/a     n/a         n/a
 top_route_04      top     5_route   -96.4     n/a       n/a       overflow     n/a     n/a     n/a         n/a
 top_route_05      top     6_finish  -93.2     -1,235    +5.7      0 congested  0       88,172  121,086     88%
+top_route_06      top     6_finish  -12.2     -22.8     +7.6      n/a          24      96,008  122,420     89%
 ================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
 
 Runs 01a and 01 are recorded in ``slice_place_01.rst``, runs 02 and 03 in
@@ -59,7 +60,8 @@ Top runs 01a and 01 are recorded in ``top_place_01.rst``, run 02 in
 ``top_place_04.rst``, run 05 in ``top_place_05.rst``, run 06 in
 ``top_place_06.rst``, run 08 (the frozen RTL, its slack in the functional
 mode) in ``top_place_08.rst``, the routed run 01 in ``top_route_01.rst`` and runs 02
-to 05 in ``top_route_02.rst``. The routing runs 01 to 04 were stopped or
+to 05 in ``top_route_02.rst`` and run 06 (the frozen RTL) in
+``top_route_06.rst``. The routing runs 01 to 04 were stopped or
 failed before extraction, so their slack is that of the global routes after
 repair. A top's area and utilization count the four slices as
 macros over the whole core. The band's own utilization is in each record,
