@@ -12,10 +12,10 @@ STAMP := $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 include flow/checks.mk
-include flow/flat/flat.mk
 include flow/slice/slice.mk
 include $(wildcard flow/top/top.mk)
 include model/model.mk
+include flow/flat/flat.mk
 
 LEVELS := slice $(if $(top_DESIGN),top)
 STAGES := 2_floorplan 3_place 4_cts 5_route 5_eco 6_finish
