@@ -57,6 +57,15 @@ Router violations                        0               24
 Unconstrained endpoints                  0               32
 =======================================  ==============  ==============
 
+The flat checks (``make flat`` on both routed levels, with the flow's
+parasitics) give an insertion delay of 484.0 ps from the top's ``clk`` port
+(limit 640) and a skew of 122.7 ps (limit 120), from the slices' data memories
+at 361.4 ps to top flops at 484.0 ps. Flat setup is -12.3 ps on the same two
+paths, hold -2.9 ps at FF in func and -1.4 ps in the test modes, and the slice
+ports exceed the first 450 ps budgets in every instance by up to 175.8 ps
+(``u_slice0/response_valid[0]``), which calls for budgets taken from these
+four instances.
+
 The next work is the band's M2 and M5/M6 congestion (the route needs fewer
 passes once it has room), and timing views written with ``test_mode`` free.
 
