@@ -907,11 +907,14 @@ cells, may drop 2.5% (15.75 mV). Each slice, from its M6 pins to its cells and
 macros, may drop 0.5% (3.15 mV). The estimated macro load is 20.4 mW per slice
 (32.4 mA) and 16.0 mW at the top.
 
-A static drop analysis of the placed slice (slice_place_06) found a worst
-standard-cell drop of 2.6 mV (0.41%), within the slice's share. The SRAMs meet
-it only at the estimated macro power (0.4 mW for the large-page macro, 1.0 mW
-for a data way), not at the 3.1 mW that the macro models give each, so the
-sign-off's own analysis must decide. The top's grid has not been analysed.
+The slice's grid has M6 pin straps every 5.4 um, M5 straps every 2.7 um over
+the logic, and M5 straps every 0.864 um over the large-page macro, which
+draws 5 mA on 6 um of supply bars (slice_power_01). The sign-off command's
+static analysis of the routed slice, at the macro power that the limits give
+on top of the macros' own Liberty power, found a worst drop of 2.27 mV (0.32%)
+at 94.3 mW (slice_signoff_01), within the slice's share. The top's grid is
+fed at 40 bumps a rail on M9 (``flow/top/power_sources.py``); its drop comes
+from the top's whole sign-off run.
 
 Clock
 ~~~~~
