@@ -61,7 +61,8 @@ Top runs 01a and 01 are recorded in ``top_place_01.rst``, run 02 in
 ``top_place_06.rst``, run 08 (the frozen RTL, its slack in the functional
 mode) in ``top_place_08.rst``, the routed run 01 in ``top_route_01.rst`` and runs 02
 to 05 in ``top_route_02.rst`` and run 06 (the frozen RTL) in
-``top_route_06.rst``. The routing runs 01 to 04 were stopped or
+``top_route_06.rst``, and its whole sign-off in ``top_signoff_01.rst``.
+The routing runs 01 to 04 were stopped or
 failed before extraction, so their slack is that of the global routes after
 repair. A top's area and utilization count the four slices as
 macros over the whole core. The band's own utilization is in each record,

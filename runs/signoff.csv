@@ -15,3 +15,12 @@ stlb_slice,setup_slack_ns,0.009571
 stlb_slice,synth_cells,45506
 stlb_slice,timed_endpoints,71251
 stlb_slice,wire_length_um,448973
+stlb_top,bench_hashed_lookups_per_cycle,4.56
+stlb_top,bench_hit_latency_cycles,10
+stlb_top,bench_invalidation_ack_cycles,9
+stlb_top,bench_lookups_per_cycle,8
+stlb_top,cell_area_um2,15824.3
+stlb_top,core_area_um2,34044.6
+stlb_top,die_area_um2,140303
+stlb_top,synth_cells,53629
+stlb_top,wire_length_um,1.28225e+06
