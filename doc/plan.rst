@@ -993,6 +993,11 @@ These runs back the figures above. Each layout run has its record in
   (+13.7 ps setup at SS, +9.3 ps hold at FF), IR drop (0.32% against 0.5%),
   DRC, LVS, coverage and mutants, and only the gate-level simulation of one run
   on the final netlist fails.
+* The sign-off command whole on the routed top (top_signoff_01): 12 checks
+  pass, among them the gate-level simulation, equivalence and the grid. The
+  route's leftover violations fail LVS and DRC, and the command's own
+  parasitics of the top could not be read by its timer, so the top's timing,
+  power and drop were not judged there (``signoff/pending``).
 * The testbench's 12 runs, which pass at both levels on the frozen RTL. They
   measure 8.00 lookups per cycle with each core on its own sub-bank (goal
   7.95), a hit latency of 10 cycles, acknowledges after 9 cycles for INV_PAGE
