@@ -36,6 +36,7 @@ module stlb_registers
   output logic inject_ready,
   output logic [1:0] inject_target,
   output logic [TAG_WORD_W-1:0] inject_mask,
+  output logic [TAG_WORD_W-1:0] inject_mask_east,
   input  logic inject_used_fill,
   input  logic inject_used_reverse,
 
@@ -69,6 +70,7 @@ module stlb_registers
   logic [COUNTERS-1:0][4:0] pending_events;
   logic inject_pending;
   logic inject_armed;
+  logic [TAG_WORD_W/8-1:0] mask_lane_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,6 +208,15 @@ module stlb_registers
   assign write_known = write_address inside {ADDRESS_ID, ADDRESS_STATUS, ADDRESS_INJECT_CONTROL, ADDRESS_MASK_LOW,
     ADDRESS_MASK_HIGH} || (write_address >= ADDRESS_COUNT_FIRST && write_address <= ADDRESS_COUNT_LAST);
 
+  // Byte lanes of the mask written: lanes 0 to 3 by the low word, 4 to 7 by
+  // the high word.
+  always_comb begin
+    for (int lane = 0; lane < TAG_WORD_W / 8; lane++) begin
+      mask_lane_write[lane] = inject_write && write_strobe[lane % 4]
+        && write_address == (lane < 4 ? ADDRESS_MASK_LOW : ADDRESS_MASK_HIGH);
+    end
+  end
+
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       inject_armed <= 1'b0;
@@ -218,12 +229,23 @@ module stlb_registers
       end else if (inject_pending) begin
         inject_armed <= 1'b0;
       end
-      for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
-        if (inject_write && write_address == ADDRESS_MASK_LOW && write_strobe[byte_lane]) begin
-          inject_mask[8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
+      for (int lane = 0; lane < TAG_WORD_W / 8; lane++) begin
+        if (mask_lane_write[lane]) begin
+          inject_mask[8*lane +: 8] <= write_data[8*(lane % 4) +: 8];
         end
-        if (inject_write && write_address == ADDRESS_MASK_HIGH && write_strobe[byte_lane]) begin
-          inject_mask[32 + 8*byte_lane +: 8] <= write_data[8*byte_lane +: 8];
+      end
+    end
+  end
+
+  // The east slices' copy of the mask, loaded in the same cycle, so that it
+  // can stand beside their pins at the far east end of the die.
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      inject_mask_east <= '0;
+    end else begin
+      for (int lane = 0; lane < TAG_WORD_W / 8; lane++) begin
+        if (mask_lane_write[lane]) begin
+          inject_mask_east[8*lane +: 8] <= write_data[8*(lane % 4) +: 8];
         end
       end
     end

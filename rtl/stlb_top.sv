@@ -440,6 +440,7 @@ module stlb_top
   logic [SLICES-1:0] report_ready;
   logic [SLICES-1:0][REPORT_W-1:0] report_data;
   logic [TAG_WORD_W-1:0] inject_mask;
+  logic [TAG_WORD_W-1:0] inject_mask_east;
   logic [2*SLICES-1:0] event_corrected;
   logic [2*SLICES-1:0] event_uncorrectable;
   logic [SLICES-1:0] slice_init_done;
@@ -488,7 +489,7 @@ module stlb_top
     .report_valid(report_valid[1]),
     .report_ready(report_ready[1]),
     .report_data(report_data[1]),
-    .inject_mask(inject_mask),
+    .inject_mask(inject_mask_east),
     .event_corrected(event_corrected[3:2]),
     .event_uncorrectable(event_uncorrectable[3:2]),
     .init_done(slice_init_done[1]),
@@ -540,7 +541,7 @@ module stlb_top
     .report_valid(report_valid[3]),
     .report_ready(report_ready[3]),
     .report_data(report_data[3]),
-    .inject_mask(inject_mask),
+    .inject_mask(inject_mask_east),
     .event_corrected(event_corrected[7:6]),
     .event_uncorrectable(event_uncorrectable[7:6]),
     .init_done(slice_init_done[3]),
@@ -729,6 +730,7 @@ module stlb_top
     .inject_ready(inject_ready),
     .inject_target(inject_target),
     .inject_mask(inject_mask),
+    .inject_mask_east(inject_mask_east),
     .inject_used_fill(inject_used_fill),
     .inject_used_reverse(inject_used_reverse),
     .event_corrected(event_corrected),
