@@ -27,14 +27,16 @@ set_load 5 [all_outputs]
 # hold budgets (-min) are the same in every mode. A negative output -min
 # makes the slice's hold repair delay the output, because the top's capturing
 # registers are clocked after the slice's and need the old value up to 38 ps
-# longer at FF (scan_out and report_data in u_slice0 and u_slice2).
+# longer at FF (scan_out and report_data in u_slice0 and u_slice2). The input
+# hold budgets are the least top side at FF in the flat timing of
+# top_route_24, less 15 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lookups from the request crossbar
 set lookup_inputs [get_ports {lookup_valid[*] lookup_data[*]}]
 set_input_delay {*}$outside -max $lookup_budget $lookup_inputs
-set_input_delay {*}$outside -min 20 $lookup_inputs
+set_input_delay {*}$outside -min 0 $lookup_inputs
 set_output_delay {*}$outside -max $lookup_ready_budget [get_ports {lookup_ready[*]}]
 set_output_delay {*}$outside -min -10 [get_ports {lookup_ready[*]}]
 
@@ -48,12 +50,14 @@ set walk_outputs [get_ports {walk_valid walk_data[*]}]
 set_output_delay {*}$outside -max $walk_budget $walk_outputs
 set_output_delay {*}$outside -min -40 $walk_outputs
 set_input_delay {*}$outside -max $walk_ready_budget [get_ports walk_ready]
-set_input_delay {*}$outside -min 35 [get_ports walk_ready]
+set_input_delay {*}$outside -min 10 [get_ports walk_ready]
 
-# Maintenance commands and reports
-set maintenance_inputs [get_ports {maint_valid maint_data[*] report_ready inject_mask[*]}]
+# Maintenance commands, report ready and injection masks
+set maintenance_inputs [get_ports {maint_valid maint_data[*]}]
 set_input_delay {*}$outside -max $maintenance_budget $maintenance_inputs
-set_input_delay {*}$outside -min 20 $maintenance_inputs
+set_input_delay {*}$outside -max $report_ready_budget [get_ports report_ready]
+set_input_delay {*}$outside -max $inject_mask_budget [get_ports {inject_mask[*]}]
+set_input_delay {*}$outside -min -5 [get_ports {maint_valid maint_data[*] report_ready inject_mask[*]}]
 set report_outputs [get_ports {report_valid report_data[*]}]
 set_output_delay {*}$outside -max $report_budget $report_outputs
 set_output_delay {*}$outside -min -40 $report_outputs
@@ -65,11 +69,11 @@ set_output_delay {*}$outside -min -30 $event_outputs
 
 # Reset
 set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 35 [get_ports rst_n]
+set_input_delay {*}$outside -min 5 [get_ports rst_n]
 
 # Test
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $test_budget $test_inputs
-set_input_delay {*}$outside -min 25 $test_inputs
-set_output_delay {*}$outside -max $test_budget [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -55 [get_ports {scan_out[*]}]

@@ -3,7 +3,7 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
 # Every port group has the same setup budget in test modes
-foreach group {lookup lookup_ready response walk walk_ready maintenance report event reset test} {
+foreach group {lookup lookup_ready response walk walk_ready maintenance report_ready inject_mask report event reset test scan_out} {
   set ${group}_budget 4000
 }
 

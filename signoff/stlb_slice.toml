@@ -35,8 +35,8 @@ name = "fakeram_32x46"
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.035, 0.260]
-output_ns = [-0.010, 0.490]
+input_ns = [0.010, 0.260]
+output_ns = [-0.010, 0.550]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -44,13 +44,13 @@ load_ff = 5
 [[timing.port]]
 name = ["lookup_valid*", "lookup_data*"]
 modes = ["func"]
-input_ns = [0.020, 0.395]
+input_ns = [0.000, 0.395]
 
 # Lookup ready to the request crossbar
 [[timing.port]]
 name = ["lookup_ready*"]
 modes = ["func"]
-output_ns = [-0.010, 0.490]
+output_ns = [-0.010, 0.550]
 
 # Responses to the response queues
 [[timing.port]]
@@ -68,13 +68,25 @@ output_ns = [-0.040, 0.615]
 [[timing.port]]
 name = ["walk_ready"]
 modes = ["func"]
-input_ns = [0.035, 0.550]
+input_ns = [0.010, 0.600]
 
-# Maintenance commands and injection masks
+# Maintenance commands
 [[timing.port]]
-name = ["maint_valid", "maint_data*", "report_ready", "inject_mask*"]
+name = ["maint_valid", "maint_data*"]
 modes = ["func"]
-input_ns = [0.020, 0.450]
+input_ns = [-0.005, 0.450]
+
+# Report ready from the sequencer
+[[timing.port]]
+name = ["report_ready"]
+modes = ["func"]
+input_ns = [-0.005, 0.520]
+
+# Injection masks from the register file
+[[timing.port]]
+name = ["inject_mask*"]
+modes = ["func"]
+input_ns = [-0.005, 0.500]
 
 # Reports to the sequencer
 [[timing.port]]
@@ -92,20 +104,20 @@ output_ns = [-0.030, 0.550]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.035, 0.260]
+input_ns = [0.005, 0.260]
 
 # Test
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.025, 0.605]
+input_ns = [0.000, 0.630]
 output_ns = [-0.055, 0.605]
 
 # Test modes: 4.0 ns of setup for every group, with the same hold budgets
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [0.035, 4.0]
+input_ns = [0.010, 4.0]
 output_ns = [-0.010, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -113,7 +125,7 @@ load_ff = 5
 [[timing.port]]
 name = ["lookup_valid*", "lookup_data*"]
 modes = ["shift", "capture"]
-input_ns = [0.020, 4.0]
+input_ns = [0.000, 4.0]
 
 [[timing.port]]
 name = ["lookup_ready*"]
@@ -133,12 +145,22 @@ output_ns = [-0.040, 4.0]
 [[timing.port]]
 name = ["walk_ready"]
 modes = ["shift", "capture"]
-input_ns = [0.035, 4.0]
+input_ns = [0.010, 4.0]
 
 [[timing.port]]
-name = ["maint_valid", "maint_data*", "report_ready", "inject_mask*"]
+name = ["maint_valid", "maint_data*"]
 modes = ["shift", "capture"]
-input_ns = [0.020, 4.0]
+input_ns = [-0.005, 4.0]
+
+[[timing.port]]
+name = ["report_ready"]
+modes = ["shift", "capture"]
+input_ns = [-0.005, 4.0]
+
+[[timing.port]]
+name = ["inject_mask*"]
+modes = ["shift", "capture"]
+input_ns = [-0.005, 4.0]
 
 [[timing.port]]
 name = ["report_valid", "report_data*"]
@@ -153,12 +175,12 @@ output_ns = [-0.030, 4.0]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift", "capture"]
-input_ns = [0.035, 4.0]
+input_ns = [0.005, 4.0]
 
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["shift", "capture"]
-input_ns = [0.025, 4.0]
+input_ns = [0.000, 4.0]
 output_ns = [-0.055, 4.0]
 
 [[inserted]]
