@@ -296,14 +296,16 @@ ci-flat: ci-flow
 # Sign-off of every level from a clean build: the layout to GDS, the sign-off
 # command whole (the slice first, since the top reads its run), then the
 # project's own checks. A failing step does not stop the next ones, and the
-# target fails at the end if any of them failed.
+# target fails at the end if any of them failed. After a change that moves
+# the main figures, RECORD=1 writes them to runs/signoff.csv for the commit.
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record)
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) slice slice-views || status=1; \
-	$(SIGNOFF) run signoff/stlb_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/stlb_slice.toml $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) top || status=1; \
-	$(SIGNOFF) run signoff/stlb_top.toml || status=1; \
+	$(SIGNOFF) run signoff/stlb_top.toml $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k flat flat-bad-inputs $(FLAT_ROUTED) || status=1; \
 	exit $$status
