@@ -129,7 +129,7 @@ flat-timing-tight: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing_$(sessi
 	@mkdir -p $(FLAT_TIGHT_DIR)
 	sed -E 's/^input_ns = \[([-0-9.]+), [0-9.]+\]/input_ns = [\1, 0.050]/; s/^output_ns = \[[-0-9.]+, /output_ns = [0.300, /' \
 	  signoff/stlb_slice.toml > $(FLAT_TIGHT_DIR)/stlb_slice.toml
-	grep -q "input_ns = \[0.020, 0.050\]" $(FLAT_TIGHT_DIR)/stlb_slice.toml
+	grep -q "input_ns = \[0.000, 0.050\]" $(FLAT_TIGHT_DIR)/stlb_slice.toml
 	! $(PYTHON) flow/flat/flat_timing.py --slice-config $(FLAT_TIGHT_DIR)/stlb_slice.toml \
 	  --report $(FLAT_TIGHT_DIR)/flat_timing.rpt $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing_$(session).rpt) > /dev/null
 	grep -q "^FAIL func slow u_slice[0-3] input max: [0-9]* pins of lookup_valid+lookup_data over budget" $(FLAT_TIGHT_DIR)/flat_timing.rpt
