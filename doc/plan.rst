@@ -626,8 +626,9 @@ sides:
   sequencer keeps at most 4 commands per slice without their acknowledge. The
   reports come back in order on a valid/ready channel.
 
-The error-injection mask is one 64-bit bus from the registers to all four
-slices. The slice also sends its correction and error events and its
+The error-injection mask is one 64-bit value from the register file to all
+four slices; the east slices take it from a copy of the register, loaded in
+the same cycle and placed beside their pins. The slice also sends its correction and error events and its
 ``init_done``.
 
 Floorplan
@@ -839,11 +840,14 @@ the west and east slices is 10.392 um, and the die is 419.064 by 334.800 um
 (1.252:1), 140,302.6 um². From here on an RTL change needs its reason from a
 report, a review or a failing test, given in its commit.
 
-One such change followed. The routed top of the frozen RTL (top_route_06)
+Two such changes followed. The routed top of the frozen RTL (top_route_06)
 missed setup on two paths into reverse-index way 9, so each group of four ways
 now has its own copies of the registers that drive its memories (section
-Reverse index, record top_place_09). The slice's RTL and every port stay as
-frozen, and the outline is unchanged.
+Reverse index, record top_place_09). The flat timing of top_route_24 put the
+east slices' injection-mask pins up to 552.7 ps from their one register,
+against a 450 ps budget, so the register file keeps an east copy of the mask,
+loaded in the same cycle (section Slice ports, record top_route_25). The
+slice's RTL and every port stay as frozen, and the outline is unchanged.
 
 Band tracks
 ~~~~~~~~~~~
@@ -1008,16 +1012,19 @@ slice. Budgets count from the mean clock arrival at the registers of the slice
 instance. The top's share includes its launching register or its capturing
 logic and setup, and the slice's share its own.
 
-We took the budgets from the flat timing of the four placed instances, the
-routed top of top_route_06 with the routed slice of slice_signoff_01. The
+The budgets come from the flat timing of the four placed instances. The
 top's side of a port path is what the top uses of it: for an input, from the
 slice's mean clock arrival to the latest arrival at the slice pin, and for an
 output, from the pin to the top's capturing register. For each port group the
 top's setup share is the worst top side over every pin and instance at SS,
 plus 25 ps, rounded up to 5 ps, and the slice has the rest of the 875 ps. The
-25 ps is left for the top's next placement with a new clock tree and a new
-reverse-index floorplan, which move the top's registers against the slices'
-clock. It equals the setup uncertainty and is a choice, not a measurement.
+25 ps is left for the top's next placement, which moves the top's registers
+against the slices' clock. It equals the setup uncertainty and is a choice,
+not a measurement. The first budgets were taken from the routed top of
+top_route_06 with the slice of slice_signoff_01 (run slice_route_03). The
+groups that the top of top_route_24 exceeded were taken again from that run's
+flat timing (slice_route_05): ``lookup_ready``, ``walk_ready`` and
+``scan_in``, and every input hold budget.
 
 Hold budgets come from the fast corner in the same way: the least top side at
 FF, less 15 ps, rounded down to 5 ps. An input's top side is the earliest
@@ -1026,57 +1033,62 @@ the top's capturing register needs the old value to stay. Where the top's
 capturing registers are clocked later than the slice's, that need exceeds the
 mean clock arrival, and the output's budget (the ``-min`` output delay) is
 negative. The slice's own hold repair then delays the output. For example,
-the scan stage after ``u_slice2/scan_out[0]`` needs the bit to stay 45.7 ps
-past the slice's mean clock arrival at FF. A budget of 0 holds it for the
-8 ps of hold uncertainty only, so its top side is -37.7 ps and ``scan_out``
-has a hold budget of -55 ps.
+the scan stage after ``u_slice2/scan_out[0]`` needed the bit to stay 45.7 ps
+past the slice's mean clock arrival at FF in top_route_06. A budget of 0
+holds it for the 8 ps of hold uncertainty only, so its top side was -37.7 ps
+and ``scan_out`` has a hold budget of -55 ps.
 
-.. table:: Slice port budgets in ``func`` (ps), from slice_signoff_01 with top_route_06
+.. table:: Slice port budgets in ``func`` (ps); the worst top side of the run the budget was taken from, and that of top_route_25
 
-   ============================================  ===  =========  ==========  =====  ========  =====
-   Port group                                    Dir  Top worst  Instance    Top    Slice     Hold
-   ============================================  ===  =========  ==========  =====  ========  =====
-   ``lookup_valid``, ``lookup_data``             in   365.8      u_slice3    395    480       20
-   ``lookup_ready``                              out  460.8      u_slice2    490    385       -10
-   ``response_valid``, ``response_data``         out  625.8      u_slice0    655    220       -30
-   ``walk_valid``, ``walk_data``                 out  586.9      u_slice1    615    260       -40
-   ``walk_ready``                                in   521.2      u_slice3    550    325       35
-   ``maint_valid``, ``maint_data``,              in   592.6      u_slice1    450    425       20
-   ``report_ready``, ``inject_mask``
-   ``report_valid``, ``report_data``             out  585.3      u_slice3    615    260       -40
-   ``event_corrected``, ``event_uncorrectable``, out  524.3      u_slice3    550    325       -30
+   ==============================================  ===  ================  ============  =====  =====  =====  =============
+   Port group                                      Dir  Worst top side    Run           Top    Slice  Hold   top_route_25
+   ==============================================  ===  ================  ============  =====  =====  =====  =============
+   ``lookup_valid``, ``lookup_data``               in   365.8, u_slice3   top_route_06  395    480    0      349.8
+   ``lookup_ready``                                out  522.1, u_slice3   top_route_24  550    325    -10    485.3
+   ``response_valid``, ``response_data``           out  625.8, u_slice0   top_route_06  655    220    -30    593.9
+   ``walk_valid``, ``walk_data``                   out  586.9, u_slice1   top_route_06  615    260    -40    577.7
+   ``walk_ready``                                  in   573.6, u_slice1   top_route_24  600    275    10     565.7
+   ``maint_valid``, ``maint_data``                 in   see below         n/a           450    425    -5     312.6
+   ``report_ready``                                in   483.6, u_slice3   top_route_24  520    355    -5     485.0
+   ``inject_mask``                                 in   see below         n/a           500    375    -5     439.5
+   ``report_valid``, ``report_data``               out  585.3, u_slice3   top_route_06  615    260    -40    572.0
+   ``event_corrected``, ``event_uncorrectable``,   out  524.3, u_slice3   top_route_06  550    325    -30    506.4
    ``init_done``
-   ``rst_n``                                     in   230.9      u_slice1    260    615       35
-   ``scan_in``, ``scan_en``, ``test_mode``       in   578.1      u_slice1    605    270       25
-   ``scan_out``                                  out  n/a        n/a         605    270       -55
-   ============================================  ===  =========  ==========  =====  ========  =====
+   ``rst_n``                                       in   230.9, u_slice1   top_route_06  260    615    5      180.3
+   ``scan_in``, ``scan_en``, ``test_mode``         in   606.9, u_slice1   top_route_24  630    245    0      587.3
+   ``scan_out``                                    out  n/a               n/a           605    270    -55    n/a
+   ==============================================  ===  ================  ============  =====  =====  =====  =============
 
-.. table:: Least top side at FF (ps), from slice_signoff_01 with top_route_06
+.. table:: Least top side of the inputs at FF (ps), top_route_24, from which the input hold budgets are taken
 
-   ============================================  ===  ========  ==========
-   Port group                                    Dir  Top side  Instance
-   ============================================  ===  ========  ==========
-   ``lookup_valid``, ``lookup_data``             in   39.6      u_slice0
-   ``lookup_ready``                              out  5.5       u_slice0
-   ``response_valid``, ``response_data``         out  -14.7     u_slice2
-   ``walk_valid``, ``walk_data``                 out  -24.4     u_slice0
-   ``walk_ready``                                in   51.4      u_slice0
-   maintenance inputs                            in   39.1      u_slice2
-   ``report_valid``, ``report_data``             out  -20.1     u_slice2
-   events and ``init_done``                      out  -11.7     u_slice2
-   ``rst_n``                                     in   51.5      u_slice2
-   ``scan_in``                                   in   41.4      u_slice2
-   ``scan_out`` (``shift``)                      out  -37.7     u_slice2
-   ============================================  ===  ========  ==========
+   ============================================  ========  ==========  ======
+   Port group                                    Top side  Instance    Budget
+   ============================================  ========  ==========  ======
+   ``lookup_valid``, ``lookup_data``             14.9      u_slice0    0
+   ``walk_ready``                                29.2      u_slice0    10
+   maintenance, ``report_ready``, masks          13.4      u_slice2    -5
+   ``rst_n``                                     20.4      u_slice2    5
+   ``scan_in``                                   15.7      u_slice2    0
+   ============================================  ========  ==========  ======
 
-The maintenance inputs are the exception. Their worst top side is 592.6 ps
-(``u_slice1/inject_mask[39]``), which would leave the slice 255 ps, but the
-command decode from ``maint_data`` into the command FIFO's count and the
-clock-gate enables takes 420 ps inside the slice, ten levels of logic that
-repair cannot shorten by 165 ps. They keep the first budget of 450 ps, and
-the top must bring its side of them in ``u_slice1`` and ``u_slice3`` down by
-up to 143 ps (``inject_mask``, ``maint_data`` and ``maint_valid``, which run
-up to 410 um from the sequencer). The flat check fails on them until it does.
+The output hold budgets keep the values of slice_route_03, which the top of
+top_route_24 stays within.
+
+The maintenance commands are the exception. The command decode from
+``maint_data`` into the command FIFO's count and the clock-gate enables takes
+420 ps inside the slice, ten levels of logic that repair cannot shorten, so
+``maint_valid`` and ``maint_data`` keep the first budget of 450 ps and the top
+must fit its side into it. From the sequencer at the west end the east
+slices' pins saw up to 533.6 ps (top_route_24). The top therefore keeps the
+east copies of the maintenance word and the two east valid bits, with an east
+copy of the injection mask, in a placement guide between the east slices'
+pins (top_route_25), which brings the worst top side of the group to 312.6 ps,
+now in ``u_slice0``. ``report_ready`` and the injection masks need only 336
+and 352 ps inside the slice (slice_route_05b), so they have groups of their
+own: 520 ps for ``report_ready`` (its worst top side in top_route_24 plus
+36 ps) and 500 ps for the masks (25 ps over the 474.9 ps that the west copy
+reached in top_route_25b), which leave the slice 19 and 23 ps more than it
+used.
 
 ``scan_en`` and ``test_mode`` are constant in every mode, and ``scan_out`` is
 held at 0 in ``func``. ``scan_in`` is timed in ``func`` too, and its top side
@@ -1084,14 +1096,9 @@ there is the long scan wiring between the slices. In ``shift`` and ``capture``
 every group has 4.0 ns of the 10.0 ns cycle for the top, and the same hold
 budgets as in ``func``.
 
-On these budgets the slice of slice_route_04 meets setup by 19.5 ps and hold by
-10.7 ps in sign-off's slack check (slice_signoff_04). The flat check of release
-1.2 (top_route_24) meets every path, and finds the maintenance and
-injection-mask inputs of ``u_slice1`` to ``u_slice3`` up to 102.7 ps over
-their budget, with smaller misses in other groups (see the integration notes,
-section Budgets). In the maintenance group the worst top-side and the worst
-slice-side delay fall on different pins and add up to 947 ps, so moving the
-budget alone cannot close it.
+On these budgets the flat check of slice_route_05 with top_route_25 finds no
+slice pin over its budget in any instance, for setup at SS or hold at FF, and
+every flat path meets (setup +33.2 ps, hold +4.6 ps).
 
 The runs behind the figures in this specification have their records, with
 the lines of their reports, in ``runs/``.

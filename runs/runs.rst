@@ -12,71 +12,80 @@ the congestion report. Area is that of cells and macros, and utilization is
 that area over the core. The DRC count is that of the router's own check
 after detailed routing.
 
-================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
-Run               Level   Stage     WNS (ps)  TNS (ps)  Hold      Routing      DRC     Cells   Area (um2)  Util.
-================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
-slice_place_01a   slice   3_place   +25.1     0         -10.6     peak 112%    n/a     n/a     16,899      66%
-slice_place_01    slice   3_place   +21.7     0         -7.3      peak 113%    n/a     49,341  16,669      68%
-slice_place_02    slice   3_place   +27.4     0         -10.7     peak 109%    n/a     49,216  16,701      68%
-slice_place_03    slice   3_place   +20.5     0         -10.8     peak 109%    n/a     49,560  16,727      69%
-slice_place_04    slice   3_place   +20.8     0         -9.6      0 congested  n/a     49,844  16,733      69%
-slice_place_05    slice   3_place   +22.6     0         -10.2     0 congested  n/a     50,600  16,886      69%
-slice_place_06    slice   3_place   +15.9     0         -10.4     0 congested  n/a     50,633  16,889      69%
-slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n/a     50,959  16,911      69%
-slice_place_08    slice   3_place   +24.9     0         -2.0      0 congested  n/a     50,874  16,922      69%
-slice_route_01    slice   6_finish  +26.2     0         +10.7     0 congested  0       57,625  17,807      73%
-slice_route_02    slice   6_finish  +17.9     0         +9.6      0 congested  0       55,147  17,610      72%
-slice_power_01    slice   6_finish  +15.4     0         +9.8      0 congested  0       55,406  n/a         n/a
-slice_signoff_01  slice   6_finish  +13.7     0         +9.3      0 congested  0       55,123  17,555      72%
-slice_gatesim_01  slice   6_finish  n/a       n/a       n/a       n/a          n/a     55,123  n/a         n/a
-slice_route_03a   slice   6_finish  -39.5     -2,335    -13.9     n/a          0       55,110  17,600      72%
-slice_route_03b   slice   6_finish  +6.9      0         +10.5     0 congested  0       55,174  17,639      72%
-slice_route_03    slice   6_finish  -1.6      -1.6      +10.7     0 congested  0       55,290  17,619      72%
-slice_signoff_02  slice   6_finish  -1.6      -1.6      +10.7     0 congested  0       55,290  17,568      72%
-slice_route_04    slice   6_finish  -17.6     -502.0    +8.5      0 congested  0       55,293  17,619      72%
-slice_signoff_03  slice   6_finish  +19.5     0         +10.7     0 congested  0       55,293  17,619      72%
-slice_signoff_04  slice   6_finish  +19.5     0         +10.7     0 congested  0       55,293  17,619      72%
-top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a     n/a     116,443     85%
-top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a     n/a     116,554     85%
-top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a     n/a     118,264     86%
-top_place_03a     top     3_place   -267.8    -30,458   -9.9      peak 119%    n/a     n/a     118,078     86%
-top_place_03      top     3_place   -288.1    -21,022   -10.2     peak 118%    n/a     73,855  118,683     87%
-top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n/a     75,200  118,800     87%
-top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a     75,222  118,704     87%
-top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a     71,118  118,289     86%
-top_place_07      top     3_place   -210.4    -5,294    -3.8      0 congested  n/a     80,393  119,784     87%
-top_place_08      top     3_place   +113.1    0         -3.9      n/a          n/a     88,425  n/a         n/a
-top_place_09      top     3_place   -87.7     -401.8    -3.7      0 congested  n/a     84,732  120,348     88%
-top_place_10      top     3_place   +11.2     0         -3.8      0 congested  n/a     88,463  120,765     88%
-top_place_11      top     3_place   n/a       n/a       n/a       n/a          n/a     n/a     n/a         n/a
-top_route_01      top     5_route   -282.0    n/a       n/a       0 congested  230     n/a     n/a         n/a
-top_route_02      top     5_route   +23.9     0         +10.6     0 congested  258     n/a     n/a         n/a
-top_route_03      top     5_route   +11.5     0         +10.5     0 congested  255     n/a     n/a         n/a
-top_route_04      top     5_route   -96.4     n/a       n/a       overflow     n/a     n/a     n/a         n/a
-top_route_05      top     6_finish  -93.2     -1,235    +5.7      0 congested  0       88,172  121,086     88%
-top_route_06      top     6_finish  -12.2     -22.8     +7.6      n/a          24      96,008  122,420     89%
-top_route_07      top     5_route   -153.7    n/a       n/a       0 congested  stopped n/a     n/a         n/a
-top_route_08      top     6_finish  -3.9      -3.9      +8.1      0 congested  11      96,693  122,376     89%
-top_clock_01      top     6_finish  -32.4     -1,345    +10.4     n/a          0       96,351  122,577     89%
-top_route_09      top     6_finish  -63.7     -616.0    +11.3     0 congested  0       95,225  122,072     89%
-top_route_10      top     5_route   n/a       n/a       n/a       0 congested  0       n/a     n/a         n/a
-top_route_11      top     5_route   -41.3     n/a       -3.0      0 congested  23      n/a     n/a         n/a
-top_route_12      top     5_route   n/a       n/a       n/a       0 congested  stopped n/a     n/a         n/a
-top_route_13      top     5_route   n/a       n/a       n/a       0 congested  stopped n/a     n/a         n/a
-top_route_14      top     6_finish  +14.3     0         +4.9      0 congested  0       92,852  122,019     89%
-top_route_15      top     6_finish  +46.1     0         +0.2      n/a          0       n/a     n/a         n/a
-top_route_16      top     5_route   n/a       n/a       n/a       overflow     stopped n/a     n/a         n/a
-top_route_17      top     6_finish  +35.4     0         +5.0      0 congested  0       97,777  122,591     89%
-top_route_18      top     6_finish  +35.4     0         +5.0      0 congested  0       97,777  122,591     89%
-top_route_19      top     6_finish  +35.4     0         +5.0      0 congested  0       97,777  122,591     89%
-top_signoff_03    top     6_finish  +32.1     0         +6.4      0 congested  0       97,777  122,591     89%
-top_route_20      top     6_finish  -27.7     -130.9    -4.6      overflow     14      93,919  122,194     89%
-top_route_21      top     6_finish  +31.4     0         -3.7      0 congested  1       n/a     n/a         n/a
-top_route_22      top     5_route   +26.2     0         -6.8      0 congested  36      n/a     n/a         n/a
-top_route_23      top     6_finish  +31.3     0         +5.0      0 congested  0       95,108  122,273     89%
-top_route_24      top     6_finish  +25.6     0         +5.1      0 congested  0       93,913  122,144     89%
-top_signoff_04    top     6_finish  +33.9     0         +6.5      0 congested  0       93,913  122,144     89%
-================  ======  ========  ========  ========  ========  ===========  ======  ======  ==========  =====
+================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
+Run               Level   Stage     WNS (ps)  TNS (ps)  Hold      Routing      DRC      Cells   Area (um2)  Util.
+================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
+slice_place_01a   slice   3_place   +25.1     0         -10.6     peak 112%    n/a      n/a     16,899      66%
+slice_place_01    slice   3_place   +21.7     0         -7.3      peak 113%    n/a      49,341  16,669      68%
+slice_place_02    slice   3_place   +27.4     0         -10.7     peak 109%    n/a      49,216  16,701      68%
+slice_place_03    slice   3_place   +20.5     0         -10.8     peak 109%    n/a      49,560  16,727      69%
+slice_place_04    slice   3_place   +20.8     0         -9.6      0 congested  n/a      49,844  16,733      69%
+slice_place_05    slice   3_place   +22.6     0         -10.2     0 congested  n/a      50,600  16,886      69%
+slice_place_06    slice   3_place   +15.9     0         -10.4     0 congested  n/a      50,633  16,889      69%
+slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n/a      50,959  16,911      69%
+slice_place_08    slice   3_place   +24.9     0         -2.0      0 congested  n/a      50,874  16,922      69%
+slice_route_01    slice   6_finish  +26.2     0         +10.7     0 congested  0        57,625  17,807      73%
+slice_route_02    slice   6_finish  +17.9     0         +9.6      0 congested  0        55,147  17,610      72%
+slice_power_01    slice   6_finish  +15.4     0         +9.8      0 congested  0        55,406  n/a         n/a
+slice_signoff_01  slice   6_finish  +13.7     0         +9.3      0 congested  0        55,123  17,555      72%
+slice_gatesim_01  slice   6_finish  n/a       n/a       n/a       n/a          n/a      55,123  n/a         n/a
+slice_route_03a   slice   6_finish  -39.5     -2,335    -13.9     n/a          0        55,110  17,600      72%
+slice_route_03b   slice   6_finish  +6.9      0         +10.5     0 congested  0        55,174  17,639      72%
+slice_route_03    slice   6_finish  -1.6      -1.6      +10.7     0 congested  0        55,290  17,619      72%
+slice_signoff_02  slice   6_finish  -1.6      -1.6      +10.7     0 congested  0        55,290  17,568      72%
+slice_route_04    slice   6_finish  -17.6     -502.0    +8.5      0 congested  0        55,293  17,619      72%
+slice_signoff_03  slice   6_finish  +19.5     0         +10.7     0 congested  0        55,293  17,619      72%
+slice_signoff_04  slice   6_finish  +19.5     0         +10.7     0 congested  0        55,293  17,619      72%
+slice_route_05a   slice   6_finish  -50.4     -825.9    +7.5      n/a          0        54,964  n/a         n/a
+slice_route_05b   slice   6_finish  -9.6      -17.3     +8.8      n/a          0        55,424  n/a         n/a
+slice_route_05    slice   6_finish  -17.8     -93.4     +6.1      n/a          0        55,500  n/a         72%
+slice_signoff_06  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
+top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a      n/a     116,443     85%
+top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a      n/a     116,554     85%
+top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a      n/a     118,264     86%
+top_place_03a     top     3_place   -267.8    -30,458   -9.9      peak 119%    n/a      n/a     118,078     86%
+top_place_03      top     3_place   -288.1    -21,022   -10.2     peak 118%    n/a      73,855  118,683     87%
+top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n/a      75,200  118,800     87%
+top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a      75,222  118,704     87%
+top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a      71,118  118,289     86%
+top_place_07      top     3_place   -210.4    -5,294    -3.8      0 congested  n/a      80,393  119,784     87%
+top_place_08      top     3_place   +113.1    0         -3.9      n/a          n/a      88,425  n/a         n/a
+top_place_09      top     3_place   -87.7     -401.8    -3.7      0 congested  n/a      84,732  120,348     88%
+top_place_10      top     3_place   +11.2     0         -3.8      0 congested  n/a      88,463  120,765     88%
+top_place_11      top     3_place   n/a       n/a       n/a       n/a          n/a      n/a     n/a         n/a
+top_route_01      top     5_route   -282.0    n/a       n/a       0 congested  230      n/a     n/a         n/a
+top_route_02      top     5_route   +23.9     0         +10.6     0 congested  258      n/a     n/a         n/a
+top_route_03      top     5_route   +11.5     0         +10.5     0 congested  255      n/a     n/a         n/a
+top_route_04      top     5_route   -96.4     n/a       n/a       overflow     n/a      n/a     n/a         n/a
+top_route_05      top     6_finish  -93.2     -1,235    +5.7      0 congested  0        88,172  121,086     88%
+top_route_06      top     6_finish  -12.2     -22.8     +7.6      n/a          24       96,008  122,420     89%
+top_route_07      top     5_route   -153.7    n/a       n/a       0 congested  stopped  n/a     n/a         n/a
+top_route_08      top     6_finish  -3.9      -3.9      +8.1      0 congested  11       96,693  122,376     89%
+top_clock_01      top     6_finish  -32.4     -1,345    +10.4     n/a          0        96,351  122,577     89%
+top_route_09      top     6_finish  -63.7     -616.0    +11.3     0 congested  0        95,225  122,072     89%
+top_route_10      top     5_route   n/a       n/a       n/a       0 congested  0        n/a     n/a         n/a
+top_route_11      top     5_route   -41.3     n/a       -3.0      0 congested  23       n/a     n/a         n/a
+top_route_12      top     5_route   n/a       n/a       n/a       0 congested  stopped  n/a     n/a         n/a
+top_route_13      top     5_route   n/a       n/a       n/a       0 congested  stopped  n/a     n/a         n/a
+top_route_14      top     6_finish  +14.3     0         +4.9      0 congested  0        92,852  122,019     89%
+top_route_15      top     6_finish  +46.1     0         +0.2      n/a          0        n/a     n/a         n/a
+top_route_16      top     5_route   n/a       n/a       n/a       overflow     stopped  n/a     n/a         n/a
+top_route_17      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777  122,591     89%
+top_route_18      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777  122,591     89%
+top_route_19      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777  122,591     89%
+top_signoff_03    top     6_finish  +32.1     0         +6.4      0 congested  0        97,777  122,591     89%
+top_route_20      top     6_finish  -27.7     -130.9    -4.6      overflow     14       93,919  122,194     89%
+top_route_21      top     6_finish  +31.4     0         -3.7      0 congested  1        n/a     n/a         n/a
+top_route_22      top     5_route   +26.2     0         -6.8      0 congested  36       n/a     n/a         n/a
+top_route_23      top     6_finish  +31.3     0         +5.0      0 congested  0        95,108  122,273     89%
+top_route_24      top     6_finish  +25.6     0         +5.1      0 congested  0        93,913  122,144     89%
+top_signoff_04    top     6_finish  +33.9     0         +6.5      0 congested  0        93,913  122,144     89%
+top_route_25a     top     6_finish  +43.7     0         +5.6      n/a          0        95,663  n/a         n/a
+top_route_25b     top     6_finish  +6.3      0         +5.0      n/a          0        94,612  n/a         n/a
+top_route_25      top     6_finish  +33.2     0         +4.6      n/a          0        95,180  n/a         n/a
+top_signoff_05    top     6_finish  +33.9     0         +6.5      0 congested  0        93,913  122,144     89%
+top_signoff_06    top     6_finish  +38.9     0         +5.6      n/a          0        95,180  n/a         n/a
+================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
 on extracted wires) are recorded in ``top_route_09.rst``, and run 14, the
@@ -143,3 +152,10 @@ macros over the whole core. The band's own utilization is in each record,
 and the tool lines that the top records rest on are in
 ``tools/logs/top_place.txt``, those of routing runs 07 and 08 in
 ``tools/logs/top_route.txt``.
+
+Slice runs 05a, 05b and 05 (port budgets taken again from top_route_24) are
+recorded in ``slice_route_05.rst``, and top runs 25a, 25b and 25 (the east
+maintenance registers) in ``top_route_25.rst``; their slack is the flow's.
+The one ``make signoff`` of release 1.3 (slice_signoff_06 and
+top_signoff_06, slack from sign-off) and the repeat of release 1.2 from a
+clean clone (top_signoff_05) are recorded in ``top_signoff_06.rst``.

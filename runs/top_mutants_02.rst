@@ -11,7 +11,8 @@ control logic, so the bar of 85% is met.
 =======  ============================================================  ====================================
 Number   Change (RTL line)                                              Hand copy with the new checks
 =======  ============================================================  ====================================
-1        ``acked[3]`` stuck at 0 (``stlb_fill_table.sv``, block match)  not tried
+1        ``acked[3]`` stuck at 0                                       not tried
+         (``stlb_fill_table.sv``, block match)
 2        a push's slot mark lost in core 4's response buffer           caught in every one of the 9 slots
          (``stlb_response_buffer.sv``, ``next_slot_mark``)
 11       a bit of ``remembered_full_group`` inverted                   not tried
