@@ -10,9 +10,10 @@ below. What the ports do is in the *Naas-STLB interface specification*, and
 why the block is built this way is in the *Naas-STLB design specification*.
 
 Unless a row names another run, every figure here comes from the layouts of
-release 1.2: the routed top of top_route_24, with the routed slice of
-slice_route_04 as its block, their whole sign-off runs (slice_signoff_04 and
-top_signoff_04) and the flat checks on the same layouts. The open items are
+release 1.3: the routed top of top_route_25, with the routed slice of
+slice_route_05 as its block, rebuilt and signed off whole in one ``make
+signoff`` (slice_signoff_06 and top_signoff_06), with the flat checks on the
+same layouts. The open items are
 listed at the end.
 
 Views
@@ -175,10 +176,10 @@ out of the chip's budget, not the block's.
    =================  =====================================  ================
    Figure             Value                                  Run
    =================  =====================================  ================
-   Slice power, TT    94.0 mW (``test=workload`` activity)   slice_signoff_04
-   Slice drop         2.10 mV, 0.30% (limit 0.5%)            slice_signoff_04
-   Block power, TT    480.6 mW (``test=workload`` activity)  top_signoff_04
-   Top drop           16.1 mV, 2.31% (limit 2.5%)            top_signoff_04
+   Slice power, TT    94.3 mW (``test=workload`` activity)   slice_signoff_06
+   Slice drop         2.10 mV, 0.30% (limit 0.5%)            slice_signoff_06
+   Block power, TT    481.5 mW (``test=workload`` activity)  top_signoff_06
+   Top drop           16.2 mV, 2.31% (limit 2.5%)            top_signoff_06
    =================  =====================================  ================
 
 The power figures are estimates, because the SRAM models give their power
@@ -196,22 +197,22 @@ registers and memories. The port budgets count from the mean clock arrival at
 the top's registers, so the chip should balance the clocks of the cores' L1
 TLBs and of the walker against that arrival, not against the ``clk`` pin.
 
-.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_route_24)
+.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_signoff_06)
 
    =======================  ======================  ======================
    Sinks                    SS: min, mean, max      FF: min, mean, max
    =======================  ======================  ======================
-   top registers            460.1, 482.2, 511.8     281.7, 291.6, 306.1
-   all sinks                421.0, 492.3, 539.8     272.0, 298.0, 326.4
+   top registers            434.9, 457.8, 490.7     254.2, 270.4, 303.0
+   all sinks                409.6, 469.2, 502.8     246.8, 276.8, 303.0
    =======================  ======================  ======================
 
 For example, a core's L1 TLB register that talks to ``core0_req_data``
-should see its clock edge about 482 ps (SS) after the edge at the block's
+should see its clock edge about 458 ps (SS) after the edge at the block's
 ``clk`` pin. The Liberty views carry this latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (at zero
 input slew, derates included), so a chip timing run with the views sees it;
 the views' figures were not compared with this table. The skew over every
-sink is 118.8 ps at SS and 54.4 ps at FF, inside the specification's 120 ps.
+sink is 93.2 ps at SS and 56.3 ps at FF, inside the specification's 120 ps.
 Per slice and per memory group the figures are in Budgets.
 
 ``axi_clk`` is made inside the block by a clock gate that passes every second
@@ -262,9 +263,9 @@ The block has 40 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Bits
 ``8k`` to ``8k+7`` carry slice ``k``'s chains, through one top register on the
 way in and one on the way out, and bits 32 to 39 carry the top's own chains.
 Shift runs at 100 MHz (``clk`` at 10.0 ns), so the longest chain loads in
-23.3 us.
+23.3 us (23.4 us for the longest chain of top_signoff_06).
 
-.. table:: Scan chains (``make checks`` on top_route_24)
+.. table:: Scan chains (``make checks`` on top_route_24; in top_signoff_06 the longest chain has 2,342 flops)
 
    ===========  ===========================  =====================
    Bits         Chains                       Flops a chain
@@ -343,63 +344,60 @@ Slice ports
    ============================================================  =====  ======  ====
    Group                                                         Input  Output  Hold
    ============================================================  =====  ======  ====
-   lookups (``lookup_valid``, ``lookup_data``)                   395    n/a     20
-   ``lookup_ready``                                              n/a    490     -10
+   lookups (``lookup_valid``, ``lookup_data``)                   395    n/a     0
+   ``lookup_ready``                                              n/a    550     -10
    answers (``response_valid``, ``response_data``)               n/a    655     -30
    walk requests (``walk_valid``, ``walk_data``)                 n/a    615     -40
-   ``walk_ready``                                                550    n/a     35
-   maintenance (``maint_*``, ``report_ready``, ``inject_mask``)  450    n/a     20
+   ``walk_ready``                                                600    n/a     10
+   maintenance commands (``maint_valid``, ``maint_data``)        450    n/a     -5
+   ``report_ready``                                              520    n/a     -5
+   ``inject_mask``                                               500    n/a     -5
    reports (``report_valid``, ``report_data``)                   n/a    615     -40
    events and ``init_done``                                      n/a    550     -30
-   ``rst_n``                                                     260    n/a     35
-   ``scan_in``                                                   605    n/a     25
+   ``rst_n``                                                     260    n/a     5
+   ``scan_in``                                                   630    n/a     0
    ``scan_out``                                                  n/a    605     -55
    ============================================================  =====  ======  ====
 
 Each group's top share is the worst of the four instances' top-side delays
-in slice_route_03 plus 25 ps, and the slice has the rest of 875 ps. The
-maintenance inputs keep the first 450 ps, because the slice's command decode
-needs the rest. The design specification, section Slice ports, derives them.
-The flat timing of release 1.2 (``make flat`` on top_route_24) meets every
-path, but finds slice pins over these budgets: the maintenance and
-injection-mask inputs by up to 102.7 ps (177 pins, in ``u_slice1`` to
-``u_slice3``), ``lookup_ready`` by up to 32.1 ps, ``walk_ready`` by up to
-23.6 ps and one ``scan_in`` by 1.9 ps, and the hold budgets of
-``lookup_data``, ``maint_data``, ``rst_n``, ``scan_in`` and ``walk_ready`` by
-up to 14.6 ps. In the maintenance group the worst top-side and the worst
-slice-side delay add up to 947 ps, and in the injection masks to 916 ps,
-against the 900 ps period. They fall on different pins, so every path meets,
-but no single budget for either group fits.
+plus 25 ps, and the slice has the rest of 875 ps: from slice_route_03 for
+most groups, and from the flat timing of top_route_24 for ``lookup_ready``,
+``walk_ready``, ``scan_in`` and the input hold budgets (slice_route_05). The
+maintenance commands keep 450 ps, because the slice's command decode needs
+the rest; the top keeps the east slices' maintenance registers and an east
+copy of the injection mask beside those slices. The design specification,
+section Slice ports, derives them. The flat check of release 1.3
+(top_signoff_06) finds no slice pin over its budget in any instance, for
+setup at SS or hold at FF, and every flat path meets (setup +33.2 ps, hold
++4.6 ps).
 
 Clock
 ~~~~~
 
-.. table:: Clock arrival per group (ps, mean of early and late, flat, top_route_24)
+.. table:: Clock arrival per group (ps, mean of early and late, flat, top_signoff_06)
 
    =========================  ===========  =====================  =====================
    Group                      Clock pin    SS: min, max, skew     FF: min, max, skew
    =========================  ===========  =====================  =====================
-   ``u_slice0``               278.8        425.2, 539.3, 114.1    274.5, 326.4, 51.9
-   ``u_slice0`` memories                   425.2, 501.4, 76.2     274.5, 319.1, 44.6
-   ``u_slice1``               277.1        425.7, 539.8, 114.1    273.9, 325.8, 51.9
-   ``u_slice1`` memories                   425.7, 501.9, 76.2     273.9, 318.5, 44.6
-   ``u_slice2``               272.4        421.0, 535.2, 114.1    272.0, 323.9, 51.9
-   ``u_slice2`` memories                   421.0, 497.2, 76.2     272.0, 316.6, 44.6
-   ``u_slice3``               276.8        425.6, 539.8, 114.1    274.0, 325.8, 51.9
-   ``u_slice3`` memories                   425.6, 501.8, 76.2     274.0, 318.5, 44.6
-   top registers                           460.1, 511.8, 51.7     281.7, 306.1, 24.4
-   top memories                            470.6, 488.6, 18.0     290.0, 298.3, 8.2
-   whole block                             421.0, 539.8, 118.8    272.0, 326.4, 54.4
+   ``u_slice0``               260.3        414.1, 499.1, 85.0     248.0, 296.3, 48.3
+   ``u_slice0`` memories                   414.1, 474.2, 60.1     248.0, 284.8, 36.8
+   ``u_slice1``               255.0        410.6, 495.6, 85.0     249.6, 297.9, 48.3
+   ``u_slice1`` memories                   410.6, 470.7, 60.1     249.6, 286.4, 36.8
+   ``u_slice2``               263.9        417.8, 502.8, 85.0     250.9, 299.2, 48.3
+   ``u_slice2`` memories                   417.8, 477.9, 60.1     250.9, 287.7, 36.8
+   ``u_slice3``               255.0        409.6, 494.7, 85.0     246.8, 295.1, 48.3
+   ``u_slice3`` memories                   409.6, 469.8, 60.1     246.8, 283.6, 36.8
+   top registers                           434.9, 490.7, 55.7     254.2, 303.0, 48.9
+   top memories                            455.2, 464.4, 9.2      270.2, 274.9, 4.7
+   whole block                             409.6, 502.8, 93.2     246.8, 303.0, 56.3
    =========================  ===========  =====================  =====================
 
 The clock pin column is the slice's ``clk`` pin at SS. The top delays each
 slice's pin so that the middle of the slice's own window, read from its
 timing view, meets the middle of the top registers' window. Inside a slice
-the memories come first and the latest registers 114.1 ps later, which is
-most of the block's skew. The pins lie 6.4 ps apart, and the east slices'
-insides run about 2.2 ps later at their pins' slew, so the slices' sinks span
-4.7 ps more than one slice's own 114.1 ps. The insertion delay of the whole
-block is 539.8 ps at SS against the limit of 640 ps.
+the memories come first and the latest registers 85.0 ps later, which is
+most of the block's skew. The pins lie 8.9 ps apart. The insertion delay of
+the whole block is 502.8 ps at SS against the limit of 640 ps.
 
 IR drop
 ~~~~~~~
@@ -409,35 +407,30 @@ IR drop
    ===============================================  ==============  ============================  ================
    Share                                            Limit           Measured                      Run
    ===============================================  ==============  ============================  ================
-   top grid, M9 feed points to slice M6 pins        2.5%            16.1 mV, 2.31% at TT          top_signoff_04
+   top grid, M9 feed points to slice M6 pins        2.5%            16.2 mV, 2.31% at TT          top_signoff_06
    and band cells
-   slice grid, M6 pins to cells and macros          0.5%            2.10 mV, 0.30% at TT          slice_signoff_04
+   slice grid, M6 pins to cells and macros          0.5%            2.10 mV, 0.30% at TT          slice_signoff_06
    ===============================================  ==============  ============================  ================
 
 Open items
 ----------
 
-Both levels pass the sign-off command whole (slice_signoff_04 and
-top_signoff_04). These items are open in release 1.2, and each stands in
-``signoff/pending``:
+Both levels pass the sign-off command whole in one ``make signoff``
+(slice_signoff_06 and top_signoff_06), and every project check passes. One
+item stands in ``signoff/pending``:
 
-* Slice port budgets. Flat timing meets every path, but 184 slice pins are
-  over their setup budgets and 96 over their hold budgets (top_route_24). The
-  maintenance and injection-mask inputs, up to 102.7 ps over, need their
-  top-side delay shortened, because no split of one group budget fits them.
-  Placing the east slices' copy of the maintenance register nearer to them
-  does not serve, because the path into the copy then misses its own cycle
-  (top_place_11), so the channel needs a register stage on the way.
-* The flow's own timer reads -17.6 ps on the slice's ``walk_data`` outputs,
-  which sign-off meets by 23.2 ps (``flow:stlb_slice:slack``).
+* The flow's own timer reads -17.8 ps on the slice's ``response_data``
+  outputs, where sign-off's slack check of the same layout passes with
+  +11.7 ps worst setup (``flow:stlb_slice:slack``).
 
-Two weaknesses are not in that list because no check fails on them:
+Weaknesses that no check fails on:
 
-* Clock skew margin. The flat skew is 118.8 ps at SS against 120 ps, so a
-  change to either level's tree can take it over.
-* Routing margin. The top's detailed route stalls above 100 violations in its
-  middle passes and ends with one, which the routed ECO clears
-  (top_route_24), so a small change can leave more.
+* Hold margin. Flat hold at FF is +4.6 ps and the top's own +5.6 ps, so a
+  change to either level's tree or to the slice's hold repair can take it
+  below zero.
+* Routing margin. The top's detailed route stalls at 131 to 135 violations
+  for seven passes before it reaches zero (top_route_25), so a small change
+  can leave violations for the routed ECO.
 
 Known limits of the hand-off itself:
 
