@@ -263,15 +263,15 @@ The block has 40 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Bits
 ``8k`` to ``8k+7`` carry slice ``k``'s chains, through one top register on the
 way in and one on the way out, and bits 32 to 39 carry the top's own chains.
 Shift runs at 100 MHz (``clk`` at 10.0 ns), so the longest chain loads in
-23.3 us (23.4 us for the longest chain of top_signoff_06).
+23.4 us.
 
-.. table:: Scan chains (``make checks`` on top_route_24; in top_signoff_06 the longest chain has 2,342 flops)
+.. table:: Scan chains (scan check of the ``make signoff`` run of top_signoff_06)
 
    ===========  ===========================  =====================
    Bits         Chains                       Flops a chain
    ===========  ===========================  =====================
    0 to 31      slices 0 to 3, 8 each        1,316 or 1,317
-   32 to 39     the top's own                2,333 or 2,334
+   32 to 39     the top's own                2,341 or 2,342
    ===========  ===========================  =====================
 
 .. table:: Test pins and modes
