@@ -212,3 +212,24 @@ foreach iterm $srams {
   incr index
 }
 detailed_placement
+
+# Clock gates' nets at default spacing
+# The slices cover over a quarter of the core, so the tree builder gives every
+# level of the top's tree the double-spacing rule, the nets into and out of
+# clock gates too. An ICG has its enable and test-enable pins side by side,
+# and its gated clock was routed on M2 across them, where double spacing
+# took two of their four tracks. Detailed routing then stalled at 131 to 135
+# M2 spacing violations between the two pins for six passes, until its last
+# step wrote those wires as taper. The gates' nets keep the default rule.
+set plain 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      incr plain
+      break
+    }
+  }
+}
+puts "cts: $plain clock nets at clock gates given the default rule"
