@@ -428,9 +428,6 @@ Weaknesses that no check fails on:
 * Hold margin. Flat hold at FF is +4.6 ps and the top's own +5.6 ps, so a
   change to either level's tree or to the slice's hold repair can take it
   below zero.
-* Routing margin. The top's detailed route stalls at 131 to 135 violations
-  for seven passes before it reaches zero (top_route_25), so a small change
-  can leave violations for the routed ECO.
 
 Known limits of the hand-off itself:
 

@@ -85,6 +85,10 @@ top_route_25b     top     6_finish  +6.3      0         +5.0      n/a          0
 top_route_25      top     6_finish  +33.2     0         +4.6      n/a          0        95,180  n/a         n/a
 top_signoff_05    top     6_finish  +33.9     0         +6.5      0 congested  0        93,913  122,144     89%
 top_signoff_06    top     6_finish  +38.9     0         +5.6      n/a          0        95,180  n/a         n/a
+top_route_26a     top     5_route   n/a       n/a       n/a       n/a          150-180  n/a     n/a         n/a
+top_route_26b     top     5_route   n/a       n/a       n/a       n/a          2        n/a     n/a         n/a
+top_route_26c     top     5_route   n/a       n/a       n/a       n/a          106-118  n/a     n/a         n/a
+top_route_26      top     6_finish  +33.4     0         +4.4      n/a          0        95,398  n/a         n/a
 ================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
@@ -159,3 +163,8 @@ maintenance registers) in ``top_route_25.rst``; their slack is the flow's.
 The one ``make signoff`` of release 1.3 (slice_signoff_06 and
 top_signoff_06, slack from sign-off) and the repeat of release 1.2 from a
 clean clone (top_signoff_05) are recorded in ``top_signoff_06.rst``.
+Top runs 26a to 26c and 26 (the detailed route's stall at the clock gates)
+are recorded in ``top_route_26.rst``. Runs 26a and 26c were stopped in their
+detailed route, and their DRC column gives the range of the stalled passes;
+run 26b was a detailed route alone on top_route_25's database, and its count
+is what the router's last steps left.
