@@ -19,15 +19,15 @@ stlb_top,bench_hashed_lookups_per_cycle,4.56
 stlb_top,bench_hit_latency_cycles,10
 stlb_top,bench_invalidation_ack_cycles,9
 stlb_top,bench_lookups_per_cycle,8
-stlb_top,cell_area_um2,15537
+stlb_top,cell_area_um2,15639.9
 stlb_top,core_area_um2,34044.6
 stlb_top,die_area_um2,140303
 stlb_top,excepted_endpoints,0
 stlb_top,exceptions,6
-stlb_top,hold_slack_ns,0.005609
+stlb_top,hold_slack_ns,0.005365
 stlb_top,period_ns,0.9
-stlb_top,power_mw,481.496
-stlb_top,setup_slack_ns,0.038946
+stlb_top,power_mw,481.665
+stlb_top,setup_slack_ns,0.040998
 stlb_top,synth_cells,54246
 stlb_top,timed_endpoints,128152
-stlb_top,wire_length_um,1.29283e+06
+stlb_top,wire_length_um,1.28618e+06
