@@ -10,9 +10,9 @@ below. What the ports do is in the *Naas-STLB interface specification*, and
 why the block is built this way is in the *Naas-STLB design specification*.
 
 Unless a row names another run, every figure here comes from the layouts of
-release 1.3: the routed top of top_route_25, with the routed slice of
+release 1.4: the routed top of top_route_26, with the routed slice of
 slice_route_05 as its block, rebuilt and signed off whole in one ``make
-signoff`` (slice_signoff_06 and top_signoff_06), with the flat checks on the
+signoff`` (slice_signoff_08 and top_signoff_08), with the flat checks on the
 same layouts. The open items are
 listed at the end.
 
@@ -176,10 +176,10 @@ out of the chip's budget, not the block's.
    =================  =====================================  ================
    Figure             Value                                  Run
    =================  =====================================  ================
-   Slice power, TT    94.3 mW (``test=workload`` activity)   slice_signoff_06
-   Slice drop         2.10 mV, 0.30% (limit 0.5%)            slice_signoff_06
-   Block power, TT    481.5 mW (``test=workload`` activity)  top_signoff_06
-   Top drop           16.2 mV, 2.31% (limit 2.5%)            top_signoff_06
+   Slice power, TT    94.3 mW (``test=workload`` activity)   slice_signoff_08
+   Slice drop         2.10 mV, 0.30% (limit 0.5%)            slice_signoff_08
+   Block power, TT    481.7 mW (``test=workload`` activity)  top_signoff_08
+   Top drop           16.2 mV, 2.31% (limit 2.5%)            top_signoff_08
    =================  =====================================  ================
 
 The power figures are estimates, because the SRAM models give their power
@@ -197,22 +197,22 @@ registers and memories. The port budgets count from the mean clock arrival at
 the top's registers, so the chip should balance the clocks of the cores' L1
 TLBs and of the walker against that arrival, not against the ``clk`` pin.
 
-.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_signoff_06)
+.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_signoff_08)
 
    =======================  ======================  ======================
    Sinks                    SS: min, mean, max      FF: min, mean, max
    =======================  ======================  ======================
-   top registers            434.9, 457.8, 490.7     254.2, 270.4, 303.0
-   all sinks                409.6, 469.2, 502.8     246.8, 276.8, 303.0
+   top registers            436.0, 459.1, 496.6     255.3, 271.1, 304.7
+   all sinks                409.4, 469.5, 503.5     247.0, 277.3, 304.7
    =======================  ======================  ======================
 
 For example, a core's L1 TLB register that talks to ``core0_req_data``
-should see its clock edge about 458 ps (SS) after the edge at the block's
+should see its clock edge about 459 ps (SS) after the edge at the block's
 ``clk`` pin. The Liberty views carry this latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (at zero
 input slew, derates included), so a chip timing run with the views sees it;
 the views' figures were not compared with this table. The skew over every
-sink is 93.2 ps at SS and 56.3 ps at FF, inside the specification's 120 ps.
+sink is 94.1 ps at SS and 57.7 ps at FF, inside the specification's 120 ps.
 Per slice and per memory group the figures are in Budgets.
 
 ``axi_clk`` is made inside the block by a clock gate that passes every second
@@ -265,7 +265,7 @@ way in and one on the way out, and bits 32 to 39 carry the top's own chains.
 Shift runs at 100 MHz (``clk`` at 10.0 ns), so the longest chain loads in
 23.4 us.
 
-.. table:: Scan chains (scan check of the ``make signoff`` run of top_signoff_06)
+.. table:: Scan chains (scan check of the ``make signoff`` run of top_signoff_08)
 
    ===========  ===========================  =====================
    Bits         Chains                       Flops a chain
@@ -366,38 +366,38 @@ most groups, and from the flat timing of top_route_24 for ``lookup_ready``,
 maintenance commands keep 450 ps, because the slice's command decode needs
 the rest; the top keeps the east slices' maintenance registers and an east
 copy of the injection mask beside those slices. The design specification,
-section Slice ports, derives them. The flat check of release 1.3
-(top_signoff_06) finds no slice pin over its budget in any instance, for
-setup at SS or hold at FF, and every flat path meets (setup +33.2 ps, hold
-+4.6 ps).
+section Slice ports, derives them. The flat check of release 1.4
+(top_signoff_08) finds no slice pin over its budget in any instance, for
+setup at SS or hold at FF, and every flat path meets (setup +33.5 ps, hold
++4.4 ps).
 
 Clock
 ~~~~~
 
-.. table:: Clock arrival per group (ps, mean of early and late, flat, top_signoff_06)
+.. table:: Clock arrival per group (ps, mean of early and late, flat, top_signoff_08)
 
    =========================  ===========  =====================  =====================
    Group                      Clock pin    SS: min, max, skew     FF: min, max, skew
    =========================  ===========  =====================  =====================
-   ``u_slice0``               260.3        414.1, 499.1, 85.0     248.0, 296.3, 48.3
-   ``u_slice0`` memories                   414.1, 474.2, 60.1     248.0, 284.8, 36.8
-   ``u_slice1``               255.0        410.6, 495.6, 85.0     249.6, 297.9, 48.3
-   ``u_slice1`` memories                   410.6, 470.7, 60.1     249.6, 286.4, 36.8
-   ``u_slice2``               263.9        417.8, 502.8, 85.0     250.9, 299.2, 48.3
-   ``u_slice2`` memories                   417.8, 477.9, 60.1     250.9, 287.7, 36.8
-   ``u_slice3``               255.0        409.6, 494.7, 85.0     246.8, 295.1, 48.3
-   ``u_slice3`` memories                   409.6, 469.8, 60.1     246.8, 283.6, 36.8
-   top registers                           434.9, 490.7, 55.7     254.2, 303.0, 48.9
-   top memories                            455.2, 464.4, 9.2      270.2, 274.9, 4.7
-   whole block                             409.6, 502.8, 93.2     246.8, 303.0, 56.3
+   ``u_slice0``               259.8        413.6, 498.6, 85.0     248.0, 296.3, 48.3
+   ``u_slice0`` memories                   413.6, 473.7, 60.1     248.0, 284.8, 36.8
+   ``u_slice1``               254.7        410.3, 495.3, 85.0     250.0, 298.3, 48.3
+   ``u_slice1`` memories                   410.3, 470.4, 60.1     250.0, 286.7, 36.8
+   ``u_slice2``               264.5        418.5, 503.5, 85.0     251.8, 300.1, 48.3
+   ``u_slice2`` memories                   418.5, 478.6, 60.1     251.8, 288.6, 36.8
+   ``u_slice3``               254.9        409.4, 494.4, 85.0     247.0, 295.3, 48.3
+   ``u_slice3`` memories                   409.4, 469.5, 60.1     247.0, 283.8, 36.8
+   top registers                           436.0, 496.6, 60.7     255.3, 304.7, 49.4
+   top memories                            456.6, 466.3, 9.7      271.8, 276.7, 4.9
+   whole block                             409.4, 503.5, 94.1     247.0, 304.7, 57.7
    =========================  ===========  =====================  =====================
 
 The clock pin column is the slice's ``clk`` pin at SS. The top delays each
 slice's pin so that the middle of the slice's own window, read from its
 timing view, meets the middle of the top registers' window. Inside a slice
 the memories come first and the latest registers 85.0 ps later, which is
-most of the block's skew. The pins lie 8.9 ps apart. The insertion delay of
-the whole block is 502.8 ps at SS against the limit of 640 ps.
+most of the block's skew. The pins lie 9.8 ps apart. The insertion delay of
+the whole block is 503.5 ps at SS against the limit of 640 ps.
 
 IR drop
 ~~~~~~~
@@ -407,16 +407,16 @@ IR drop
    ===============================================  ==============  ============================  ================
    Share                                            Limit           Measured                      Run
    ===============================================  ==============  ============================  ================
-   top grid, M9 feed points to slice M6 pins        2.5%            16.2 mV, 2.31% at TT          top_signoff_06
+   top grid, M9 feed points to slice M6 pins        2.5%            16.2 mV, 2.31% at TT          top_signoff_08
    and band cells
-   slice grid, M6 pins to cells and macros          0.5%            2.10 mV, 0.30% at TT          slice_signoff_06
+   slice grid, M6 pins to cells and macros          0.5%            2.10 mV, 0.30% at TT          slice_signoff_08
    ===============================================  ==============  ============================  ================
 
 Open items
 ----------
 
 Both levels pass the sign-off command whole in one ``make signoff``
-(slice_signoff_06 and top_signoff_06), and every project check passes. One
+(slice_signoff_08 and top_signoff_08), and every project check passes. One
 item stands in ``signoff/pending``:
 
 * The flow's own timer reads -17.8 ps on the slice's ``response_data``
@@ -425,7 +425,7 @@ item stands in ``signoff/pending``:
 
 Weaknesses that no check fails on:
 
-* Hold margin. Flat hold at FF is +4.6 ps and the top's own +5.6 ps, so a
+* Hold margin. Flat hold at FF is +4.4 ps and the top's own +5.4 ps, so a
   change to either level's tree or to the slice's hold repair can take it
   below zero.
 

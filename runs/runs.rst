@@ -40,6 +40,8 @@ slice_route_05a   slice   6_finish  -50.4     -825.9    +7.5      n/a          0
 slice_route_05b   slice   6_finish  -9.6      -17.3     +8.8      n/a          0        55,424  n/a         n/a
 slice_route_05    slice   6_finish  -17.8     -93.4     +6.1      n/a          0        55,500  n/a         72%
 slice_signoff_06  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
+slice_signoff_07  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
+slice_signoff_08  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
 top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a      n/a     116,443     85%
 top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a      n/a     116,554     85%
 top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a      n/a     118,264     86%
@@ -89,6 +91,8 @@ top_route_26a     top     5_route   n/a       n/a       n/a       n/a          1
 top_route_26b     top     5_route   n/a       n/a       n/a       n/a          2        n/a     n/a         n/a
 top_route_26c     top     5_route   n/a       n/a       n/a       n/a          106-118  n/a     n/a         n/a
 top_route_26      top     6_finish  +33.4     0         +4.4      n/a          0        95,398  n/a         n/a
+top_signoff_07    top     6_finish  +38.9     0         +5.6      n/a          0        95,180  n/a         n/a
+top_signoff_08    top     6_finish  +41.0     0         +5.4      n/a          0        95,398  n/a         n/a
 ================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
@@ -168,3 +172,7 @@ are recorded in ``top_route_26.rst``. Runs 26a and 26c were stopped in their
 detailed route, and their DRC column gives the range of the stalled passes;
 run 26b was a detailed route alone on top_route_25's database, and its count
 is what the router's last steps left.
+The repeat of release 1.3 from a clean clone (top_signoff_07, with
+slice_signoff_07) and the one ``make signoff`` of release 1.4
+(top_signoff_08, with slice_signoff_08), slack from sign-off, are recorded
+in ``top_signoff_08.rst``.

@@ -99,4 +99,4 @@ Flat timing (``make flat`` on the routed levels)::
 
 The clock gates' nets are short (a gate and its one buffer or its
 registers), so without the wider spacing their coupling changed the flat
-skew by under 2 ps. The whole sign-off of this layout is top_signoff_07.
+skew by under 2 ps. The whole sign-off of this layout is top_signoff_08.
