@@ -204,7 +204,7 @@ ci-function:
 ci-flow: slice slice-views top
 
 ci-checks: $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-layout-$(level) ci-equivalence-$(level) ci-equivalence-mutant-$(level)) \
-  ci-own-checks ci-handoff
+  ci-own-checks ci-flat ci-handoff
 
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow
 	$(SIGNOFF) run signoff/stlb_$*.toml --early build/stlb_$*/$(PLACED_STAGE).def --out build/ci/$*_early
@@ -293,12 +293,11 @@ FLAT_ROUTED = FLAT_SLICE_STAGE=$(LAST_STAGE) FLAT_TOP_STAGE=$(LAST_STAGE) \
   FLAT_SLICE_SPEF=build/stlb_slice/$(LAST_STAGE).spef FLAT_TOP_SPEF=build/stlb_top/$(LAST_STAGE).spef \
   FLAT_SDC_DIR=build/flat/sdc
 
-# Flat clock and timing checks on the last stage of both levels. They stay out
-# of CI while the top's detailed route is not closed, since their figures move
-# with it; make signoff runs them.
+# Flat clock and timing checks on the last stage of both levels, then each of
+# them on its broken input, where it must fail
 .PHONY: ci-flat
 ci-flat: ci-flow
-	$(MAKE) flat $(FLAT_ROUTED)
+	$(MAKE) flat flat-bad-inputs $(FLAT_ROUTED)
 
 # Sign-off of every level from a clean build: the layout to GDS, the sign-off
 # command whole (the slice first, since the top reads its run), then the
