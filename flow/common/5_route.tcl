@@ -46,10 +46,11 @@ set repaired_setup [worst_slack -max]
 set repaired_hold [worst_slack -min]
 
 # Detailed route
-# The top's route can stay above 100 violations for many passes (13 were left
-# after 12 passes in one run, 112 after 14 in the next). Its passes are
-# bounded so that a stalled route ends inside the CI time, and what is left is
-# judged by the layout check.
+# The top's route stayed above 100 violations for many passes until the nets
+# at its clock gates took the default rule (4_cts_balance.tcl); it now reaches
+# zero on its fourth pass (top_route_26). Its passes stay bounded so that a
+# stalled route ends inside the CI time, and what is left is judged by the
+# layout check.
 set route_passes [expr {$::env(LEVEL) eq "top" ? 16 : 64}]
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 check_antennas -report_file $reports/5_route_antenna.rpt
