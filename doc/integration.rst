@@ -369,7 +369,7 @@ copy of the injection mask beside those slices. The design specification,
 section Slice ports, derives them. The flat check of release 1.4
 (top_signoff_08) finds no slice pin over its budget in any instance, for
 setup at SS or hold at FF, and every flat path meets (setup +33.5 ps, hold
-+4.4 ps).
++4.4 ps in ``func`` and +3.4 ps in ``shift`` and ``capture``).
 
 Clock
 ~~~~~
@@ -425,7 +425,8 @@ item stands in ``signoff/pending``:
 
 Weaknesses that no check fails on:
 
-* Hold margin. Flat hold at FF is +4.4 ps and the top's own +5.4 ps, so a
+* Hold margin. Flat hold at FF is +4.4 ps in ``func`` and +3.4 ps in the
+  test modes, and the top's own +5.4 ps, so a
   change to either level's tree or to the slice's hold repair can take it
   below zero.
 

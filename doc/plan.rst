@@ -1098,9 +1098,10 @@ budgets as in ``func``.
 
 On these budgets the flat check of slice_route_05 with top_route_25 finds no
 slice pin over its budget in any instance, for setup at SS or hold at FF, and
-every flat path meets (setup +33.2 ps, hold +4.6 ps). The same holds for
-release 1.4, the top of top_route_26 with the same slice, signed off as
-top_signoff_08 (setup +33.5 ps, hold +4.4 ps).
+every flat path meets (setup +33.2 ps, ``func`` hold +4.6 ps). The same holds
+for release 1.4, the top of top_route_26 with the same slice, signed off as
+top_signoff_08 (setup +33.5 ps, hold +4.4 ps in ``func`` and +3.4 ps in
+``shift`` and ``capture``).
 
 The runs behind the figures in this specification have their records, with
 the lines of their reports, in ``runs/``.

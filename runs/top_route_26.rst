@@ -93,6 +93,8 @@ Flat timing (``make flat`` on the routed levels)::
     func     slow   setup       33.45         0.00          0
     func     slow   hold        15.60         0.00          0
     func     fast   hold         4.36         0.00          0
+    shift    fast   hold         3.37         0.00          0
+    capture  fast   hold         3.37         0.00          0
     flat timing: PASS
     CHECK PASS clock_insertion
     CHECK PASS flat_timing

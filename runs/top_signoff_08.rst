@@ -75,7 +75,7 @@ The project's checks in top_signoff_08::
     CHECK PASS cells_slice           (SLVT 8.4%, starting utilization 63.7%)
     CHECK PASS cells_top             (SLVT 17.5%; 11.2% of the whole block)
     CHECK PASS clock_insertion       (skew 94.1 ps SS, 57.7 ps FF; insertion 503.5 ps SS, 304.7 ps FF)
-    CHECK PASS flat_timing           (setup +33.5 ps, hold +4.4 ps, no slice pin over budget)
+    CHECK PASS flat_timing           (setup +33.5 ps, hold +4.4 ps func and +3.4 ps shift and capture, no slice pin over budget)
 
 and the broken-input tests of ``make flat-bad-inputs`` failed as they must
 (a detached clock pin: 20 clock pins not reached; tightened budgets: the
