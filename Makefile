@@ -260,9 +260,10 @@ ci-handoff: ci-flow
 	  --def build/ci/handoff_broken/stlb_slice.def --lef-only $(EMPTY_GDS_CELLS) > build/ci/handoff_broken/gds_cells.log
 	grep -q "^MISS stlb_slice: TAPCELL_ASAP7_75t_R_UNLAID (1 instances) has no cell" build/ci/handoff_broken/gds_cells.log
 
-# Proofs that survivors 11 and 27 of the top's mutant draw change no output,
-# each also run on a broken copy of the RTL where it must fail. Outside CI:
-# they need SymbiYosys with yices, and take about three minutes.
+# Proofs that survivors 11 and 27 of the top's mutant draw and survivor 18 of
+# the slice's change no output, each also run on a broken copy where it must
+# fail. Outside CI: they need SymbiYosys with yices and ABC, and take about
+# eight minutes, five of them for the slice.
 .PHONY: mutant-proofs
 mutant-proofs:
 	$(PYTHON) flow/mutants/mutant_proofs.py

@@ -124,7 +124,8 @@ their slack is the flow's after extraction. The whole sign-offs of release
 ``top_signoff_04.rst``, whose slack is sign-off's.
 
 The testbench checks for the top's surviving mutants are recorded in
-``top_mutants_01.rst``.
+``top_mutants_01.rst``, and the proof that the slice's one survivor changes
+no output in ``slice_mutants_01.rst``.
 
 Runs 01a and 01 are recorded in ``slice_place_01.rst``, runs 02 and 03 in
 ``slice_place_02.rst``, runs 04 and 05 in ``slice_place_04.rst``, run 06 in
