@@ -24,7 +24,9 @@ to write the page, so such a fill would be a second fill of one walk or a fill
 of a walk that was never sent. With the mutant, the sub-bank's
 ``answer_busy`` and ``answer_pending`` then stay high.
 
-We tried that once in a directed simulation of the slice alone (not kept): a
+We tried that once in a directed simulation of the slice alone, a scratch
+run with Verilator that was not kept and not repeated on the project's
+simulator: a
 lookup in sub-bank 0 misses and walks, its fill answers it, and the same fill
 is sent a second time. The RTL holds ``answer_busy`` for one cycle and takes
 the next lookup, which misses and walks. The copy with the mutant keeps
@@ -120,8 +122,8 @@ Limits and open points
   induction, not with a reachable failure. A bounded search of control A
   (``bmc3``) reached frame 261 in about two minutes, with each later frame
   taking a minute or more, and was stopped after four; the reset sweep alone
-  takes about 259 frames. The directed simulation above is the reachable
-  case.
+  takes about 259 frames. The scratch simulation above and the
+  equivalence checker's trace are the reachable case.
 * SymbiYosys with Yices (k-induction over one frame) and ABC's ``pdr`` did
   not decide these invariants in runs of three to four minutes, nor earlier
   sets of them in up to fifteen, which is why the proof uses ``ind``.
