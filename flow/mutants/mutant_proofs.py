@@ -84,6 +84,17 @@ def replace_once(text, old, new, what):
 FULL_GROUP = "remembered_full_group <= {WAY_GROUPS{(remembered_valid | remembered_slot) == '1}};"
 
 
+def run_abc(command, folder, seconds, log):
+    try:
+        result = subprocess.run(["yosys-abc", "-c", command], cwd=folder, capture_output=True, text=True,
+                                timeout=seconds)
+        text = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        text = "killed after the time limit"
+    log.write_text(f"yosys-abc -c '{command}'\n{text}")
+    return text
+
+
 def sequencer_aiger(work, name, sequencer):
     """Write NAME.aig: the sequencer with SEQUENCER as its file, every register starting at 0."""
     files = [str(RTL / f) for f in SEQUENCER_FILES[:-1]] + [str(sequencer)]
@@ -103,13 +114,7 @@ def dsec(work, golden, candidate):
     """Return ('equivalent' | 'not equivalent' | 'undecided', log text)."""
     command = f"dsec -v -T {DSEC_SECONDS} {golden}.aig {candidate}.aig"
     log = work / f"dsec_{candidate}.log"
-    try:
-        result = subprocess.run(["yosys-abc", "-c", command], cwd=work, capture_output=True, text=True,
-                                timeout=DSEC_SECONDS + 60)
-        text = result.stdout + result.stderr
-    except subprocess.TimeoutExpired:
-        text = "killed after the time limit"
-    log.write_text(f"yosys-abc -c '{command}'\n{text}")
+    text = run_abc(command, work, DSEC_SECONDS + 60, log)
     if "Networks are NOT EQUIVALENT" in text:
         return "not equivalent", text
     if "Networks are equivalent" in text:
@@ -360,13 +365,7 @@ def abc_ind(work, name):
     if header[0] != b"aig" or len(header) < 7 or header[6] != b"1":
         return "undecided", f"unexpected AIGER header {header}"
     command = "read_aiger model/design_aiger.aig; fold; strash; print_stats; ind -F 2 -v"
-    try:
-        result = subprocess.run(["yosys-abc", "-c", command], cwd=work / name, capture_output=True, text=True,
-                                timeout=IND_SECONDS)
-        text = result.stdout + result.stderr
-    except subprocess.TimeoutExpired:
-        text = "killed after the time limit"
-    (work / f"{name}_ind.log").write_text(f"yosys-abc -c '{command}'\n{text}")
+    text = run_abc(command, work / name, IND_SECONDS, work / f"{name}_ind.log")
     if "Networks are equivalent" in text:
         return "proved", text
     if "Networks are UNDECIDED" in text or "Networks are NOT EQUIVALENT" in text:
