@@ -1127,3 +1127,13 @@ settle it.
    after a block and a block that meets a stale entry left by an earlier one
    are unchecked there (*Fill, invalidation and block protocol*, section
    Models).
+#. Section Races (rule 2) says that a block waits until the fill table holds
+   no fill of its page. The *Fill, invalidation and block protocol*, section
+   Blocks, step 2, describes the shorter wait that the RTL has. The only
+   effect at the ports is the cycle of the block's acknowledge, and the
+   bench does not tell the two apart (top_mutants_03, survivor 1).
+#. The *Naas-STLB interface specification*, section Slice boundary, does
+   not say what a fill command does when it names no waiting lookup, nor
+   that the sequencer never sends one. The RTL starts the answers anyway, and the
+   rule that keeps this from happening follows only from the walker port
+   rules and section Misses, merging and fills (slice_mutants_01).
