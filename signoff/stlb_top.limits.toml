@@ -88,3 +88,10 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 140303
+
+# Power recovery after release 1.4 (481.7 mW at TT on the workload, slices
+# included at their own runs' figures): at least 10% less, every other
+# limit unchanged.
+[[goal]]
+figure = "power_mw"
+max = 433
