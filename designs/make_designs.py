@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # modules that only the top level holds
 TOP_ONLY = ["stlb_top", "stlb_core_port", "stlb_request_xbar", "stlb_response_xbar", "stlb_sequencer",
-            "stlb_reverse_index", "stlb_registers", "stlb_clock_divider", "stlb_clock_gate",
+            "stlb_reverse_index", "stlb_registers", "stlb_clock_divider",
             "stlb_fill_table", "stlb_walk_arbiter", "stlb_response_buffer", "stlb_scan_stage"]
 
 RUNS = ["+test=workload", "+test=latency", "+test=hashed", "+test=race_invalidate", "+test=race_block",

@@ -2,6 +2,7 @@
   "top": "stlb_slice",
   "files": [
     "rtl/stlb_pkg.sv",
+    "rtl/stlb_clock_gate.sv",
     "rtl/stlb_fifo.sv",
     "rtl/stlb_hash.sv",
     "rtl/stlb_large_page_array.sv",
@@ -60,7 +61,6 @@
     "top": "stlb_tb",
     "files": [
       "rtl/stlb_clock_divider.sv",
-      "rtl/stlb_clock_gate.sv",
       "rtl/stlb_core_port.sv",
       "rtl/stlb_fill_table.sv",
       "rtl/stlb_registers.sv",

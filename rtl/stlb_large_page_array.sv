@@ -11,6 +11,7 @@ module stlb_large_page_array
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // lookup compare in the input stage, result in the read stage
   input  logic [SUB_BANKS-1:0] compare_valid,
@@ -202,6 +203,7 @@ module stlb_large_page_array
 
   stlb_sram_32x46 u_large_ram (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(macro_enable),
     .write(write_valid),
     .address(macro_address),

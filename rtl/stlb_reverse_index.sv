@@ -12,6 +12,7 @@ module stlb_reverse_index
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   output logic sweep_done,
 
   // queued inserts and removals
@@ -251,6 +252,7 @@ module stlb_reverse_index
   for (genvar way = 0; way < REVERSE_WAYS; way++) begin : g_way
     stlb_sram_256x34 u_ram (
       .clk(clk),
+      .test_enable(test_mode),
       .enable(ram_enable[way]),
       .write(ram_write[way]),
       .address(ram_address[way / GROUP_WAYS]),

@@ -124,6 +124,7 @@ module stlb_slice
     ) u_subbank (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .lookup_valid(lookup_valid[b]),
       .lookup_ready(lookup_ready[b]),
       .lookup_data(lookup_data[b*LOOKUP_W +: LOOKUP_W]),
@@ -203,6 +204,7 @@ module stlb_slice
   ) u_large_page_array (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .compare_valid(large_compare_valid),
     .compare_key(large_compare_key),
     .hit(large_hit),

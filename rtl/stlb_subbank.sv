@@ -13,6 +13,7 @@ module stlb_subbank
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // lookups and responses
   input  logic lookup_valid,
@@ -214,6 +215,7 @@ module stlb_subbank
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     stlb_sram_256x64 u_tag_ram (
       .clk(clk),
+      .test_enable(test_mode),
       .enable(tag_enable[w]),
       .write(tag_write[w]),
       .address(ram_set),
@@ -223,6 +225,7 @@ module stlb_subbank
 
     stlb_sram_256x34 u_data_ram (
       .clk(clk),
+      .test_enable(test_mode),
       .enable(data_enable[w]),
       .write(data_write[w]),
       .address(ram_set),

@@ -675,6 +675,7 @@ module stlb_top
   stlb_reverse_index u_reverse_index (
     .clk(clk),
     .rst_n(reset_n),
+    .test_mode(test_mode),
     .sweep_done(reverse_sweep_done),
     .job_push(job_push),
     .job_insert(job_insert),
