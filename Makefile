@@ -192,7 +192,12 @@ CI_LEVELS := slice top
 .PHONY: ci ci-function ci-flow ci-checks ci-model-tests \
   $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-layout-$(level) ci-equivalence-$(level))
 
-ci: ci-model-tests ci-function ci-flow ci-checks
+ci: ci-model-tests ci-model ci-function ci-flow ci-checks
+
+# The protocol models, and the message model's broken copy that must fail
+.PHONY: ci-model
+ci-model:
+	$(MAKE) model model-broken MODEL_THREADS=4
 
 ci-model-tests:
 	$(PYTHON) -m unittest discover -s tests
@@ -259,6 +264,11 @@ ci-handoff: ci-flow
 	! $(PYTHON_EXE) flow/check_gds_cells.py build/handoff/stlb_slice/stlb_slice.gds \
 	  --def build/ci/handoff_broken/stlb_slice.def --lef-only $(EMPTY_GDS_CELLS) > build/ci/handoff_broken/gds_cells.log
 	grep -q "^MISS stlb_slice: TAPCELL_ASAP7_75t_R_UNLAID (1 instances) has no cell" build/ci/handoff_broken/gds_cells.log
+	sed -E '/^  PIN clk$$/,/^  END clk$$/s/RECT +([0-9.]+) /RECT 0.5 /' build/handoff/stlb_top/stlb_top.lef \
+	  > build/ci/handoff_broken/stlb_top_moved.lef
+	! $(PYTHON) flow/check_pins.py build/ci/handoff_broken/stlb_top_moved.lef --reference flow/pins/stlb_top.pins \
+	  > build/ci/handoff_broken/pins.log
+	grep -q "^MISS new or moved: clk INPUT" build/ci/handoff_broken/pins.log
 
 # Proofs that survivors 11 and 27 of the top's mutant draw and survivor 18 of
 # the slice's change no output, each also run on a broken copy where it must
@@ -315,4 +325,12 @@ signoff:
 	$(SIGNOFF) run signoff/stlb_top.toml $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k flat flat-bad-inputs $(FLAT_ROUTED) || status=1; \
+	$(MAKE) power-table || status=1; \
 	exit $$status
+
+# Power of both levels by group, from the sign-off command's power outputs
+.PHONY: power-table
+power-table:
+	$(PYTHON) flow/power_table.py --level stlb_slice build/signoff/stlb_slice --level stlb_top build/signoff/stlb_top \
+	  --run "make signoff of commit $$(git rev-parse --short HEAD)" --out build/power_table.rst
+	@cat build/power_table.rst
