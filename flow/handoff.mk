@@ -24,6 +24,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_sdc,$(level))))
 
 # Hand-off folder
+# The pins of both LEFs must be those of the references in flow/pins, written
+# from release 1.4's LEFs, so that the chip's integration does not change.
 # The slice's views are shipped as the top was built from them, so their
 # hashes must match the ones in the top's stamps. SPEF files are hard links:
 # the kit has one set of extraction rules, so every corner and every slice
@@ -64,6 +66,9 @@ handoff: slice slice-views top $(call view_files,top) $(call handoff_sdc,slice) 
 	$(PYTHON_EXE) flow/check_gds_cells.py $(SLICE_DIR)/stlb_slice.gds --def build/stlb_slice/$(LAST_STAGE).def \
 	  --lef-only $(EMPTY_GDS_CELLS) >> $(HANDOFF_DIR)/gds_cells.rpt || { cat $(HANDOFF_DIR)/gds_cells.rpt; exit 1; }
 	$(PYTHON) flow/check_views.py $(HANDOFF_DIR) > $(HANDOFF_DIR)/views.rpt || { cat $(HANDOFF_DIR)/views.rpt; exit 1; }
+	$(PYTHON) flow/check_pins.py $(SLICE_DIR)/stlb_slice.lef --reference flow/pins/stlb_slice.pins > $(HANDOFF_DIR)/pins.rpt \
+	  && $(PYTHON) flow/check_pins.py $(TOP_DIR)/stlb_top.lef --reference flow/pins/stlb_top.pins >> $(HANDOFF_DIR)/pins.rpt \
+	  || { cat $(HANDOFF_DIR)/pins.rpt; exit 1; }
 	@cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | while read -r file; do \
 	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum < $$file | cut -c1-64) $${file#./}; \
 	done > MANIFEST

@@ -171,7 +171,11 @@ def level_table(name, folder, limits_dir):
     return groups, leakage, memories, figure
 
 
-def table(title, head, rows, widths=None):
+def natural(row):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", row[0])]
+
+
+def table(title, head, rows):
     columns = list(zip(head, *rows))
     widths = [max(len(str(cell)) for cell in column) for column in columns]
     rule = "  ".join("=" * width for width in widths)
@@ -208,7 +212,7 @@ def render(levels, run):
                 for vt, value in sorted(leakage.items())]
         lines += table(f"{name}: leakage by threshold voltage (mW)", ["Cells", "Leakage", "Share"], rows)
         rows = [[instance, cell, f"{total * 1000:.3f}", f"{estimate:.1f}", f"{100 * enable:.1f}%", f"{100 * write:.1f}%"]
-                for instance, cell, total, estimate, enable, write in sorted(memories)]
+                for instance, cell, total, estimate, enable, write in sorted(memories, key=natural)]
         lines += table(f"{name}: memories, with the share of the workload's time with the chip enable or the write "
                        "enable set", ["Memory", "Cell", "Liberty mW", "Estimate mW", "Enabled", "Written"], rows)
     return "\n".join(lines)
