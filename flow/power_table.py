@@ -65,7 +65,8 @@ def number(text, where):
         value = float(text)
     except ValueError:
         raise InputError(f"{where}: '{text}' is no number")
-    if not math.isfinite(value) or value < 0:
+    # The power tool leaves rounding noise of about -1e-14 W on some instances
+    if not math.isfinite(value) or value < -1e-9:
         raise InputError(f"{where}: '{text}' is no power")
     return value
 
