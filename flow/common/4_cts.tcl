@@ -11,20 +11,53 @@ set block [ord::get_db_block]
 # far ahead of the registers. They are taken off the root net here and get
 # buffers on the register tree once it is built. The root's plain register
 # sinks are noted, because only the tree above them carries the ungated clock.
+# Each SRAM's clock comes through a clock gate of its own, which is taken off
+# with it and placed beside its clock pin: the gate's clock input is then
+# where the SRAM meets the tree, and the SRAM's own pin is where its arrival
+# is measured.
+# The RTL's gate cell, the smallest, took 190 to 220 ps to drive an SRAM's
+# clock pin (25 fF) at SS, which left every SRAM 70 to 200 ps behind the
+# registers; the low-threshold four-times gate drives it in about 55 ps.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set root_net [$block findNet clk]
 set root_registers {}
 set srams {}
+set sram_entries {}
+proc gated_sram {gate} {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  if {[llength $loads] != 1 || ![string match fakeram* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[string match fakeram* [$master getName]]} {
     lappend srams $iterm
+    dict set sram_entries $iterm $iterm
     $iterm disconnect
+  } elseif {[string match ICG* [$master getName]] && [set sram [gated_sram $inst]] ne ""} {
+    lappend srams $sram
+    dict set sram_entries $sram $iterm
+    $iterm disconnect
+    $inst swapMaster $sram_gate_master
   } elseif {![$master isBlock] && ![string match ICG* [$master getName]] && [$iterm isClocked]} {
     lappend root_registers $iterm
   }
 }
-puts "cts: [llength $srams] SRAM clock pins taken off, [llength $root_registers] registers on the root"
+set sram_gates 0
+dict for {sram entry} $sram_entries {
+  if {$sram ne $entry} {
+    incr sram_gates
+  }
+}
+puts "cts: [llength $srams] SRAM clocks taken off, $sram_gates of them behind their own clock gate,\
+  [llength $root_registers] registers on the root"
 
 # Register tree
 # Tree cells are low-threshold BUFx12 for a short insertion delay. Leaf
@@ -69,6 +102,8 @@ puts [format "cts: mean register arrival %.1f ps, %d ungated tree buffers" $targ
 
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sram_buffer_delay 45.0
+# A clock gate between the buffer and the SRAM adds its own delay
+set sram_gate_delay 60.0
 
 proc tap_distance {tap x y} {
   lassign [[lindex $tap 0] getLocation] tap_x tap_y
@@ -83,7 +118,7 @@ set sram_tap_reach [expr {$::env(LEVEL) eq "top" ? 30.0 : 1e9}]
 
 # Tap whose arrival plus the buffer and the wire at the given cost per micron
 # comes nearest the register arrival
-proc best_tap {x y wire_ps_per_um} {
+proc best_tap {x y wire_ps_per_um {gate_delay 0.0}} {
   global taps sram_buffer_delay target sram_tap_reach
   set near [dict filter $taps script {name tap} {expr {[tap_distance $tap $x $y] <= $sram_tap_reach}}]
   if {![dict size $near]} {
@@ -93,7 +128,7 @@ proc best_tap {x y wire_ps_per_um} {
   set best_cost 0
   dict for {name tap} $near {
     set arrival [lindex $tap 2]
-    set cost [expr {abs($arrival + $sram_buffer_delay + $wire_ps_per_um * [tap_distance $tap $x $y] - $target)}]
+    set cost [expr {abs($arrival + $sram_buffer_delay + $gate_delay + $wire_ps_per_um * [tap_distance $tap $x $y] - $target)}]
     if {$best eq "" || $cost < $best_cost} {
       set best $name
       set best_cost $cost
@@ -111,16 +146,24 @@ foreach iterm $srams {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tap [best_tap $x $y 1.0]
+  set entry_iterm [dict get $sram_entries $iterm]
+  set gate_delay [expr {$entry_iterm eq $iterm ? 0.0 : $sram_gate_delay}]
+  set tap [best_tap $x $y 1.0 $gate_delay]
   set sram_buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
   set sram_net [odb::dbNet_create $block clknet_sram_$index]
   $sram_net setSigType CLOCK
   [$sram_buffer findITerm A] connect [lindex [dict get $taps $tap] 1]
   [$sram_buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
+  $entry_iterm connect $sram_net
   $sram_buffer setLocation $x $y
   $sram_buffer setPlacementStatus PLACED
-  dict set sram_buffers $index [dict create buffer $sram_buffer iterm $iterm x $x y $y tap $tap best {} best_error 1e9]
+  if {$entry_iterm ne $iterm} {
+    set gate [$entry_iterm getInst]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+  dict set sram_buffers $index [dict create buffer $sram_buffer iterm $iterm x $x y $y tap $tap best {} best_error 1e9 \
+    gate_delay $gate_delay]
   incr index
 }
 detailed_placement
@@ -145,8 +188,9 @@ for {set round 1} {$round <= 4} {incr round} {
       set y [dict get $entry y]
       set distance [expr {max(10.0, [tap_distance [dict get $taps $tap] $x $y])}]
       set tap_arrival [lindex [dict get $taps $tap] 2]
-      set wire_cost [expr {max(0.2, ($arrival - $tap_arrival - $sram_buffer_delay) / $distance)}]
-      set tap [best_tap $x $y $wire_cost]
+      set gate_delay [dict get $entry gate_delay]
+      set wire_cost [expr {max(0.2, ($arrival - $tap_arrival - $sram_buffer_delay - $gate_delay) / $distance)}]
+      set tap [best_tap $x $y $wire_cost $gate_delay]
       incr moved
     } else {
       set tap [dict get $entry best]

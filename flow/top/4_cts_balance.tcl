@@ -50,7 +50,8 @@ proc remove_delay_buffer {buffer iterm} {
   $iterm connect $input_net
 }
 
-# Delay buffers in front of one clock pin
+# Delay buffers in front of one clock pin, with the arrival read at that pin
+# or, for an SRAM behind its clock gate, at the SRAM's own pin
 # The pin keeps a strong driver of its own, because a small delay cell at the
 # end of the chain left the block's internal root wire with a slow edge that
 # its view does not model (17 ps late in flat timing). The delay cells go in
@@ -59,8 +60,11 @@ proc remove_delay_buffer {buffer iterm} {
 # repairs would size the buffers like data buffers, so they are kept.
 set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set pin_driver_master BUFx12f_ASAP7_75t_L
-proc delay_clock_pin {iterm target label} {
+proc delay_clock_pin {iterm target label {measure ""}} {
   global delay_masters pin_driver_master
+  if {$measure eq ""} {
+    set measure $iterm
+  }
   set net [$iterm getNet]
   set driver ""
   foreach other [$net getITerms] {
@@ -83,7 +87,7 @@ proc delay_clock_pin {iterm target label} {
   lassign [$driver getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 
-  set arrival [sink_arrival $iterm]
+  set arrival [sink_arrival $measure]
   for {set stage 0} {$stage < 8} {incr stage} {
     if {$arrival > $target - 3.0} break
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $delay_masters 0] \
@@ -95,7 +99,7 @@ proc delay_clock_pin {iterm target label} {
     foreach master $delay_masters {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
-      set trial [sink_arrival $iterm]
+      set trial [sink_arrival $measure]
       if {abs($trial - $target) < abs($best_arrival - $target)} {
         set best $master
         set best_arrival $trial
@@ -200,12 +204,13 @@ foreach pin $block_pins {
     [expr {[sink_arrival $iterm] - [dict get $block_targets $pin]}] $sizes]
 }
 
-# SRAMs that their tap left early come up to the register mean
+# SRAMs that their tap left early come up to the register mean, by delay
+# buffers ahead of their clock gate
 set index 0
 foreach iterm $srams {
   set before [sink_arrival $iterm]
   if {$before < $target - 10.0} {
-    set stages [delay_clock_pin $iterm $target sram_$index]
+    set stages [delay_clock_pin [dict get $sram_entries $iterm] $target sram_$index $iterm]
     puts [format "cts: %s from %.1f to %.1f ps with %d delay buffers" \
       [[$iterm getInst] getName] $before [sink_arrival $iterm] $stages]
   }
