@@ -2,7 +2,10 @@
 
 # The mode's port delays count from the mean register arrival, so its SDC is
 # read again once the parasitics are in; the scan controls stay as it sets them.
-proc load_mode {stage mode} {
+# For the flow's own timing (timing 1) the outputs are counted as sign-off
+# counts them (set_output_shift); the hand-off constraints are written
+# without it.
+proc load_mode {stage mode {timing 0}} {
   global build design platform
   read_db $build/$stage.odb
   set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M2-$::env(TOP_ROUTING_LAYER)
@@ -20,6 +23,11 @@ proc load_mode {stage mode} {
   } else {
     estimate_parasitics -placement
   }
+  unset -nocomplain ::flow_output_shift
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  if {$timing && [set_output_shift]} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
 }

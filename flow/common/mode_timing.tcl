@@ -5,7 +5,7 @@ source flow/common/stage_timing.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 source flow/common/mode_load.tcl
-load_mode $stage $mode
+load_mode $stage $mode 1
 
 set summary [open $reports/${stage}_${mode}_timing.rpt w]
 puts $summary "mode $mode"

@@ -19,9 +19,50 @@ proc load_clocked_stage {stage} {
 # once parasitics are known, so it is read again after each estimate.
 proc read_constraints_again {} {
   set ::clock_tree_built 1
+  unset -nocomplain ::flow_output_shift
   read_sdc $::env(SDC_FILE)
   free_scan_controls
   set_propagated_clock [all_clocks]
+  if {[set_output_shift]} {
+    read_sdc $::env(SDC_FILE)
+    free_scan_controls
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Sign-off captures an output's setup at the port reference register's late
+# clock arrival and its hold at the early one, where this timer does the
+# opposite. A level's SDC that offers it (by setting ::port_reference) then
+# takes the register's late less early arrival at SS and at FF as
+# ::flow_output_shift, once the tree and its wires are known. Returns 1 when
+# the constraints must be read again.
+proc set_output_shift {} {
+  unset -nocomplain ::flow_output_shift
+  if {![info exists ::port_reference]} {
+    return 0
+  }
+  set at [lsearch -exact $::port_reference -reference_pin]
+  if {$at < 0} {
+    return 0
+  }
+  # A view session, with one corner, keeps the constraints as read
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {"slow" ni $scenes || "fast" ni $scenes} {
+    return 0
+  }
+  set pin [lindex $::port_reference [expr {$at + 1}]]
+  set spreads {}
+  foreach corner {slow fast} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "output shift: no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    lappend spreads [expr {$late - $early}]
+  }
+  set ::flow_output_shift $spreads
+  puts [format "timing: outputs counted as sign-off counts them from %s, late less early %.1f ps at SS, %.1f ps at FF" \
+    [get_full_name $pin] {*}$spreads]
+  return 1
 }
 
 # Clock arrival (mean of early and late, ps) of each pin at one corner
