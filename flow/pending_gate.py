@@ -7,11 +7,13 @@ Exit 0 when the check passes and KEY is not listed, or when it misses (exit 1)
 and KEY is listed. A listed key whose check passes fails, so that the list is
 kept current. A check that can't run (any other exit code) always fails.
 """
+import os
 import subprocess
 import sys
 from pathlib import Path
 
-PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+# The project's list, or another one named by PENDING_FILE (for the gate's tests)
+PENDING = Path(os.environ.get("PENDING_FILE", Path(__file__).resolve().parent.parent / "signoff" / "pending"))
 
 
 def listed(key):

@@ -1,23 +1,33 @@
 """The pending gate passes a listed miss and fails every other mismatch."""
+import os
 import subprocess
 import sys
+import tempfile
 import unittest
 from pathlib import Path
 
 GATE = Path(__file__).resolve().parent.parent / "flow" / "pending_gate.py"
 
 
+# The gate reads a list of this test's own, with one row
+PENDING = tempfile.NamedTemporaryFile("w", suffix="_pending", delete=False)
+PENDING.write("example:check          a listed miss of the gate's tests\n")
+PENDING.close()
+
+
+def tearDownModule():
+    os.unlink(PENDING.name)
+
+
 def gate(key, code):
     command = [sys.executable, str(GATE), key, "--", sys.executable, "-c", f"raise SystemExit({code})"]
-    return subprocess.run(command, capture_output=True, text=True).returncode
+    environment = dict(os.environ, PENDING_FILE=PENDING.name)
+    return subprocess.run(command, capture_output=True, text=True, env=environment).returncode
 
 
 class PendingGateTest(unittest.TestCase):
     def listed_key(self):
-        pending = GATE.parent.parent / "signoff" / "pending"
-        keys = [line.split()[0] for line in pending.read_text().splitlines() if line.split()]
-        self.assertTrue(keys, "signoff/pending lists nothing to test with")
-        return keys[0]
+        return "example:check"
 
     def test_unlisted_pass(self):
         self.assertEqual(gate("no_such_item", 0), 0)
