@@ -137,6 +137,18 @@ proc best_tap {x y wire_ps_per_um {gate_delay 0.0}} {
   return $best
 }
 
+# A gated SRAM's tap lies higher in the tree than an ungated one's, because
+# the gate adds its delay. A buffer at the SRAM hung the long wire to it on
+# that tap, which slowed the whole subtree below: the slice's latest register
+# came 74 ps later than the tree had built it. Its buffer therefore stands
+# beside its tap, and drives the long wire to the gate by the SRAM.
+proc place_by_tap {buffer tap} {
+  global taps
+  lassign [[lindex [dict get $taps $tap] 0] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # A long single wire cost about 1 ps a micron in the first trees. Each round
 # then measures the SRAM's arrival, learns the wire cost of its own tap, and
 # chooses again; every SRAM keeps the best tap that it was measured on.
@@ -161,6 +173,7 @@ foreach iterm $srams {
     set gate [$entry_iterm getInst]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    place_by_tap $sram_buffer $tap
   }
   dict set sram_buffers $index [dict create buffer $sram_buffer iterm $iterm x $x y $y tap $tap best {} best_error 1e9 \
     gate_delay $gate_delay]
@@ -200,9 +213,13 @@ for {set round 1} {$round <= 4} {incr round} {
       $input disconnect
       $input connect [lindex [dict get $taps $tap] 1]
       dict set entry tap $tap
+      if {[dict get $entry gate_delay] > 0} {
+        place_by_tap [dict get $entry buffer] $tap
+      }
     }
     dict set sram_buffers $index $entry
   }
+  detailed_placement
   if {!$moved} break
 }
 dict for {index entry} $sram_buffers {
