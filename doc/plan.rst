@@ -516,6 +516,28 @@ starts or ends. While the registered reset is low the gate passes every
 ``clk`` edge, so the AXI domain takes its reset, but the master outside sees no
 mark and is never clocked faster than 1.800 ns.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Every memory's clock passes a clock gate of its own, ``u_clock_gate`` in
+each ``stlb_sram_*`` wrapper, whose enable is the memory's chip enable, from
+the same registers. A memory therefore sees a rising edge only in a cycle in
+which it is read or written. The memory views charge their access energy on
+every clock edge, with no condition on the chip enable, and the workload
+reads the reverse-index ways only during the sweep after reset, so the gates
+take the top's memories from 49.9 to 5.6 mW and each slice's from 53.1 to
+47.6 mW (record top_power_02). ``test_mode`` holds every memory gate open in
+``shift`` and ``capture``, so the memories are clocked there as before.
+Without an edge a memory's read data holds the last word read; the design
+reads a memory's data only in the cycle after it read that memory, as before.
+
+In the layout each gate stands beside its memory's clock pin as the
+low-threshold four-times gate, and the memory's own buffer on the register
+tree drives the gate. The tree builder's script chooses that buffer's tap so
+that the memory's clock pin, behind the gate, meets the mean register arrival
+(section Floorplan and *Naas-STLB integration notes*, section Clock). The
+gate's enable is timed by the gate's setup and hold checks at its clock pin.
+
 Resets
 ~~~~~~
 
@@ -848,6 +870,13 @@ east slices' injection-mask pins up to 552.7 ps from their one register,
 against a 450 ps budget, so the register file keeps an east copy of the mask,
 loaded in the same cycle (section Slice ports, record top_route_25). The
 slice's RTL and every port stay as frozen, and the outline is unchanged.
+
+A third change, after release 1.4, is for power: the sign-off's power report
+of release 1.4 put 49.9 mW of the top's 104.4 mW and 53.1 mW of each slice's
+94.3 mW in the memories, charged on every clock edge whether a memory is
+enabled or not. Every memory's clock now passes a clock gate enabled by its
+chip enable (section Memory clock gates, record top_power_02). The ports, the
+pins and the outline are unchanged.
 
 Band tracks
 ~~~~~~~~~~~
