@@ -332,5 +332,6 @@ signoff:
 .PHONY: power-table
 power-table:
 	$(PYTHON) flow/power_table.py --level stlb_slice build/signoff/stlb_slice --level stlb_top build/signoff/stlb_top \
+	  --block stlb_slice build/signoff/stlb_slice \
 	  --run "make signoff of commit $$(git rev-parse --short HEAD)" --out build/power_table.rst
 	@cat build/power_table.rst

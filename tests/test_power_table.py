@@ -35,9 +35,39 @@ class PowerTableTest(unittest.TestCase):
         (folder / "limits").mkdir()
         (folder / "limits" / "lvl.limits.toml").write_text(LIMITS)
 
-    def run_table(self, folder):
+    def run_table(self, folder, blocks=()):
         command = [sys.executable, str(SCRIPT), "--level", "lvl", str(folder), "--limits-dir", str(folder / "limits")]
+        for name, block_folder in blocks:
+            command += ["--block", name, str(block_folder)]
         return subprocess.run(command, capture_output=True, text=True)
+
+    def block_level(self, folder, figure):
+        self.level(folder, rows=ROWS + [("u_blk", "blk", 0.0, 0.0, 0.0, 0.0)], figure=figure)
+        block = folder / "blk_run"
+        block.mkdir()
+        (block / "report.json").write_text(json.dumps({"figures": {"power_mw": 2.0}}))
+        return block
+
+    def test_block_counted(self):
+        with tempfile.TemporaryDirectory() as name:
+            block = self.block_level(Path(name), 5.4)
+            result = self.run_table(Path(name), [("blk", block)])
+            self.assertEqual(result.returncode, 0, result.stderr)
+            self.assertIn("2.00", result.stdout)
+
+    def test_block_left_out_of_figure(self):
+        with tempfile.TemporaryDirectory() as name:
+            block = self.block_level(Path(name), 3.4)
+            result = self.run_table(Path(name), [("blk", block)])
+            self.assertEqual(result.returncode, 0, result.stderr)
+            self.assertIn("not in the figure", result.stdout)
+
+    def test_block_without_run(self):
+        with tempfile.TemporaryDirectory() as name:
+            self.block_level(Path(name), 5.4)
+            result = self.run_table(Path(name))
+            self.assertEqual(result.returncode, 2)
+            self.assertIn("no own run", result.stderr)
 
     def test_good_level(self):
         with tempfile.TemporaryDirectory() as name:
