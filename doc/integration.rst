@@ -10,10 +10,9 @@ below. What the ports do is in the *Naas-STLB interface specification*, and
 why the block is built this way is in the *Naas-STLB design specification*.
 
 Unless a row names another run, every figure here comes from the layouts of
-release 1.4: the routed top of top_route_26, with the routed slice of
-slice_route_05 as its block, rebuilt and signed off whole in one ``make
-signoff`` (slice_signoff_08 and top_signoff_08), with the flat checks on the
-same layouts. The open items are
+release 1.5 (commit 7109f02), built and signed off whole in one ``make
+signoff`` in a clean clone (slice_signoff_09 and top_signoff_09), with the
+flat checks on the same layouts. The open items are
 listed at the end.
 
 Views
@@ -176,17 +175,42 @@ out of the chip's budget, not the block's.
    =================  =====================================  ================
    Figure             Value                                  Run
    =================  =====================================  ================
-   Slice power, TT    94.3 mW (``test=workload`` activity)   slice_signoff_08
-   Slice drop         2.10 mV, 0.30% (limit 0.5%)            slice_signoff_08
-   Block power, TT    481.7 mW (``test=workload`` activity)  top_signoff_08
-   Top drop           16.2 mV, 2.31% (limit 2.5%)            top_signoff_08
+   Slice power, TT    88.7 mW (``test=workload`` activity)   slice_signoff_09
+   Slice drop         1.67 mV, 0.24% (limit 0.5%)            slice_signoff_09
+   Block power, TT    413.6 mW (``test=workload`` activity)  top_signoff_09
+   Top drop           15.2 mV, 2.18% (limit 2.5%)            top_signoff_09
    =================  =====================================  ================
+
+.. table:: Power by group at TT on the workload (mW, ``make power-table`` on top_signoff_09)
+
+   ===========================  ==========  ============
+   Group                        Each slice  Top's own
+   ===========================  ==========  ============
+   memories, Liberty            47.61       5.60
+   memories, estimate           20.40       16.00
+   clock tree buffers           8.87        13.60
+   clock gates                  1.62        1.89
+   flops and latches            6.37        8.67
+   repeaters and inverters      2.05        11.44
+   other logic                  1.73        1.79
+   total                        88.67       58.98
+   ===========================  ==========  ============
+
+The block's 413.6 mW are the top's own 58.98 mW and four slices of 88.67 mW.
+The memories hold 95% of each slice's leakage and 86% of the top's. Every
+memory's clock passes a clock gate enabled by its chip enable, so a memory
+draws its access energy only in the cycles in which it is read or written:
+the workload enables the top's reverse-index ways only during the sweep
+after reset (7.4% of its time) and the slices' tag and data ways in 93% of
+it. A workload with many enclave fills, evictions and blocks reads the
+reverse index more and draws more, up to release 1.4's 49.9 mW for the top's
+memories when they are enabled in every cycle.
 
 The power figures are estimates, because the SRAM models give their power
 only as the specification's figures. The top's drop is within its share, and
-with the slice's own 0.30% the worst rail drops 2.61% of the 3%. Taken against
-the slow corner's 0.63 V, the top's 16.1 mV would be 2.56%, over its share; no
-drop was computed at SS.
+with the slice's own 0.24% the worst rail drops 2.42% of the 3%. Taken against
+the slow corner's 0.63 V, the top's 15.2 mV would be 2.42%, within its share;
+no drop was computed at SS.
 
 Clock
 -----
@@ -197,23 +221,32 @@ registers and memories. The port budgets count from the mean clock arrival at
 the top's registers, so the chip should balance the clocks of the cores' L1
 TLBs and of the walker against that arrival, not against the ``clk`` pin.
 
-.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_signoff_08)
+.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_signoff_09)
 
    =======================  ======================  ======================
    Sinks                    SS: min, mean, max      FF: min, mean, max
    =======================  ======================  ======================
-   top registers            436.0, 459.1, 496.6     255.3, 271.1, 304.7
-   all sinks                409.4, 469.5, 503.5     247.0, 277.3, 304.7
+   top registers            425.9, 446.0, 483.8     250.7, 262.6, 280.7
+   all sinks                409.1, 451.6, 484.3     249.3, 268.1, 290.2
    =======================  ======================  ======================
 
 For example, a core's L1 TLB register that talks to ``core0_req_data``
-should see its clock edge about 459 ps (SS) after the edge at the block's
+should see its clock edge about 446 ps (SS) after the edge at the block's
 ``clk`` pin. The Liberty views carry this latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (at zero
 input slew, derates included), so a chip timing run with the views sees it;
 the views' figures were not compared with this table. The skew over every
-sink is 94.1 ps at SS and 57.7 ps at FF, inside the specification's 120 ps.
+sink is 75.2 ps at SS and 40.9 ps at FF, inside the specification's 120 ps.
 Per slice and per memory group the figures are in Budgets.
+
+Each memory, the top's 16 and each slice's 17, is clocked through a clock
+gate of its own that stands beside its clock pin and passes ``clk`` only in
+cycles in which the memory is read or written. The gate is driven by a
+buffer on the register tree, which stands beside its tap; the tap is chosen
+so that the memory's clock pin, behind the gate, meets the mean register
+arrival. In ``shift`` and ``capture`` mode ``test_mode`` holds every memory
+gate open. A chip timing run needs nothing for them: they are inside the
+block, and the block's views are written with the scan controls free.
 
 ``axi_clk`` is made inside the block by a clock gate that passes every second
 ``clk`` edge. ``axi_clk_phase`` is a ``clk`` register output that is high in
@@ -265,7 +298,7 @@ way in and one on the way out, and bits 32 to 39 carry the top's own chains.
 Shift runs at 100 MHz (``clk`` at 10.0 ns), so the longest chain loads in
 23.4 us.
 
-.. table:: Scan chains (scan check of the ``make signoff`` run of top_signoff_08)
+.. table:: Scan chains (scan check of the ``make signoff`` run of top_signoff_09)
 
    ===========  ===========================  =====================
    Bits         Chains                       Flops a chain
@@ -366,38 +399,40 @@ most groups, and from the flat timing of top_route_24 for ``lookup_ready``,
 maintenance commands keep 450 ps, because the slice's command decode needs
 the rest; the top keeps the east slices' maintenance registers and an east
 copy of the injection mask beside those slices. The design specification,
-section Slice ports, derives them. The flat check of release 1.4
-(top_signoff_08) finds no slice pin over its budget in any instance, for
-setup at SS or hold at FF, and every flat path meets (setup +33.5 ps, hold
-+4.4 ps in ``func`` and +3.4 ps in ``shift`` and ``capture``).
+section Slice ports, derives them. The flat check of release 1.5
+(top_signoff_09) finds every flat path met (setup +15.7 ps, hold +5.1 ps in
+every mode at FF), and two slice pins over their budget on the top's side,
+for setup at SS: ``u_slice2/lookup_ready[0]`` by 91.9 ps and
+``u_slice1/scan_in[7]`` by 5.2 ps (see Open items). Every other pin of every
+instance is within its budget, for setup at SS and hold at FF.
 
 Clock
 ~~~~~
 
-.. table:: Clock arrival per group (ps, mean of early and late, flat, top_signoff_08)
+.. table:: Clock arrival per group (ps, mean of early and late, flat, top_signoff_09)
 
    =========================  ===========  =====================  =====================
    Group                      Clock pin    SS: min, max, skew     FF: min, max, skew
    =========================  ===========  =====================  =====================
-   ``u_slice0``               259.8        413.6, 498.6, 85.0     248.0, 296.3, 48.3
-   ``u_slice0`` memories                   413.6, 473.7, 60.1     248.0, 284.8, 36.8
-   ``u_slice1``               254.7        410.3, 495.3, 85.0     250.0, 298.3, 48.3
-   ``u_slice1`` memories                   410.3, 470.4, 60.1     250.0, 286.7, 36.8
-   ``u_slice2``               264.5        418.5, 503.5, 85.0     251.8, 300.1, 48.3
-   ``u_slice2`` memories                   418.5, 478.6, 60.1     251.8, 288.6, 36.8
-   ``u_slice3``               254.9        409.4, 494.4, 85.0     247.0, 295.3, 48.3
-   ``u_slice3`` memories                   409.4, 469.5, 60.1     247.0, 283.8, 36.8
-   top registers                           436.0, 496.6, 60.7     255.3, 304.7, 49.4
-   top memories                            456.6, 466.3, 9.7      271.8, 276.7, 4.9
-   whole block                             409.4, 503.5, 94.1     247.0, 304.7, 57.7
+   ``u_slice0``               229.7        416.7, 483.9, 67.2     249.3, 286.7, 37.4
+   ``u_slice0`` memories                   416.7, 451.3, 34.6     249.3, 274.2, 24.9
+   ``u_slice1``               221.9        409.1, 476.2, 67.2     249.8, 287.2, 37.4
+   ``u_slice1`` memories                   409.1, 443.6, 34.6     249.8, 274.7, 24.9
+   ``u_slice2``               231.7        417.1, 484.3, 67.2     250.1, 287.5, 37.4
+   ``u_slice2`` memories                   417.1, 451.7, 34.6     250.1, 275.0, 24.9
+   ``u_slice3``               230.8        416.2, 483.4, 67.2     252.7, 290.2, 37.4
+   ``u_slice3`` memories                   416.2, 450.8, 34.6     252.7, 277.7, 24.9
+   top registers                           425.9, 483.8, 58.0     250.7, 280.7, 29.9
+   top memories                            441.6, 449.0, 7.4      255.8, 261.2, 5.4
+   whole block                             409.1, 484.3, 75.2     249.3, 290.2, 40.9
    =========================  ===========  =====================  =====================
 
 The clock pin column is the slice's ``clk`` pin at SS. The top delays each
 slice's pin so that the middle of the slice's own window, read from its
 timing view, meets the middle of the top registers' window. Inside a slice
-the memories come first and the latest registers 85.0 ps later, which is
+the memories come first and the latest registers 67.2 ps later, which is
 most of the block's skew. The pins lie 9.8 ps apart. The insertion delay of
-the whole block is 503.5 ps at SS against the limit of 640 ps.
+the whole block is 484.3 ps at SS against the limit of 640 ps.
 
 IR drop
 ~~~~~~~
@@ -407,26 +442,30 @@ IR drop
    ===============================================  ==============  ============================  ================
    Share                                            Limit           Measured                      Run
    ===============================================  ==============  ============================  ================
-   top grid, M9 feed points to slice M6 pins        2.5%            16.2 mV, 2.31% at TT          top_signoff_08
+   top grid, M9 feed points to slice M6 pins        2.5%            15.2 mV, 2.18% at TT          top_signoff_09
    and band cells
-   slice grid, M6 pins to cells and macros          0.5%            2.10 mV, 0.30% at TT          slice_signoff_08
+   slice grid, M6 pins to cells and macros          0.5%            1.67 mV, 0.24% at TT          slice_signoff_09
    ===============================================  ==============  ============================  ================
 
 Open items
 ----------
 
 Both levels pass the sign-off command whole in one ``make signoff``
-(slice_signoff_08 and top_signoff_08), and every project check passes. One
-item stands in ``signoff/pending``:
+(slice_signoff_09 and top_signoff_09). One item stands in
+``signoff/pending``:
 
-* The flow's own timer reads -17.8 ps on the slice's ``response_data``
-  outputs, where sign-off's slack check of the same layout passes with
-  +11.7 ps worst setup (``flow:stlb_slice:slack``).
+* Two slice pins are over their group's budget on the top's side in the flat
+  check, ``u_slice2/lookup_ready[0]`` by 91.9 ps and ``u_slice1/scan_in[7]``
+  by 5.2 ps at SS (``flat_timing``), while every flat path meets. The top's
+  repair times each slice by its real arcs, not by its budgets, so a top path
+  through a slice pin may take the time that the slice leaves. For the chip
+  this changes nothing at the block's ports; it matters only if a slice is
+  rebuilt to use its whole budget.
 
 Weaknesses that no check fails on:
 
-* Hold margin. Flat hold at FF is +4.4 ps in ``func`` and +3.4 ps in the
-  test modes, and the top's own +5.4 ps, so a
+* Hold margin. Flat hold at FF is +5.1 ps in every mode, and the top's own
+  +4.5 ps, so a
   change to either level's tree or to the slice's hold repair can take it
   below zero.
 

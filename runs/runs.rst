@@ -42,6 +42,14 @@ slice_route_05    slice   6_finish  -17.8     -93.4     +6.1      n/a          0
 slice_signoff_06  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
 slice_signoff_07  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
 slice_signoff_08  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
+slice_power_02a   slice   6_finish  -16.5     n/a       +6.5      n/a          0        57,275  n/a         n/a
+slice_power_02b   slice   6_finish  -36.7     -1,470.8  +2.8      n/a          0        57,640  n/a         n/a
+slice_power_02c   slice   6_finish  -8.2      -34.1     +11.0     n/a          0        57,883  n/a         n/a
+slice_power_02d   slice   6_finish  +12.5     0         +9.9      n/a          0        57,126  n/a         n/a
+slice_power_02e   slice   6_finish  +20.1     0         +9.6      n/a          0        56,264  n/a         n/a
+slice_power_02f   slice   6_finish  +1.1      0         +10.6     n/a          0        56,633  n/a         n/a
+slice_power_02g   slice   6_finish  +5.7      0         +9.6      n/a          0        55,889  n/a         n/a
+slice_signoff_09  slice   6_finish  +18.8     0         +8.9      n/a          0        56,264  n/a         73%
 top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a      n/a     116,443     85%
 top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a      n/a     116,554     85%
 top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a      n/a     118,264     86%
@@ -93,6 +101,11 @@ top_route_26c     top     5_route   n/a       n/a       n/a       n/a          1
 top_route_26      top     6_finish  +33.4     0         +4.4      n/a          0        95,398  n/a         n/a
 top_signoff_07    top     6_finish  +38.9     0         +5.6      n/a          0        95,180  n/a         n/a
 top_signoff_08    top     6_finish  +41.0     0         +5.4      n/a          0        95,398  n/a         n/a
+top_power_02b     top     6_finish  -0.5      -0.7      +5.2      n/a          0        98,486  n/a         n/a
+top_power_02d     top     6_finish  +5.9      0         +4.9      n/a          0        94,916  n/a         n/a
+top_power_02e     top     6_finish  +15.2     0         +5.1      n/a          0        93,386  n/a         n/a
+top_power_02g     top     6_finish  -31.0     -533.6    +4.9      n/a          0        94,291  n/a         n/a
+top_signoff_09    top     6_finish  +24.0     0         +4.5      n/a          0        93,386  n/a         n/a
 ================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
@@ -177,3 +190,10 @@ The repeat of release 1.3 from a clean clone (top_signoff_07, with
 slice_signoff_07) and the one ``make signoff`` of release 1.4
 (top_signoff_08, with slice_signoff_08), slack from sign-off, are recorded
 in ``top_signoff_08.rst``.
+The memory clock gates and the flow's timing of the slice's outputs (slice
+and top runs 02a to 02g; the top's runs 02a, 02c and 02f are left out, 02a
+and 02f because only their slices were judged, 02c because it was stopped in
+its tree) are recorded in ``top_power_02.rst``, with the flow's slack; the
+runs 02 took the whole flow of both levels in the working tree. The one
+``make signoff`` of release 1.5 (top_signoff_09, with slice_signoff_09,
+slack from sign-off) is recorded in ``top_signoff_09.rst``.
