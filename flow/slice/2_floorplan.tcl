@@ -89,18 +89,31 @@ pdngen
 
 # Pins
 # Every signal pin leaves on M5 along the south edge, which faces the top's
-# band, at every third track. The shared ports (walks, maintenance, reports,
-# reset and test) sit toward the sequencer in zone A, the lookup and response
-# ports toward the crossbars in zone B, and the clock in the middle of the edge.
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] {get_name $port}
+# band, at every third track: the shared ports (walks, maintenance, reports,
+# reset and test) toward the sequencer, the lookup and response ports toward
+# the crossbars, and the clock in the middle of the edge. Release 1.4 placed
+# them with the pin placer inside those zones, which moves pins whenever the
+# netlist changes: with the memory clock gates 200 of them moved. Each pin
+# now stands exactly where release 1.4 put it, read from the hand-off pin
+# reference (flow/pins/stlb_slice.pins, written from release 1.4's LEF), so
+# that the chip's integration and the top's pin rows stay as they are.
+set pin_reference [open flow/pins/stlb_slice.pins]
+set placed_pins 0
+foreach line [split [read $pin_reference] \n] {
+  if {![regexp {^(\S+) (INPUT|OUTPUT) (M\d) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line -> name direction layer \
+          x0 y0 x1 y1]} {
+    continue
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr placed_pins
 }
-place_pin -pin_name clk -layer M5 -location {101.088 0} -force_to_die_boundary
-set_io_pin_constraint -region bottom:10.0-48.74 -pin_names \
-  [port_names {walk_* maint_* report_* inject_mask* event_* init_done rst_n scan_en test_mode scan_in* scan_out*}]
-set_io_pin_constraint -region bottom:154.976-192.176 -pin_names [port_names {lookup_* response_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks \
-  -exclude top:* -exclude left:* -exclude right:*
+close $pin_reference
+set signal_ports [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_name $port}] {^(VDD|VSS)$}]
+if {$placed_pins != [llength $signal_ports]} {
+  error "pins: $placed_pins placed from the reference, [llength $signal_ports] signal ports"
+}
+puts "pins: $placed_pins signal pins placed as in release 1.4"
 
 # Scan flops and clock gate test enables
 source flow/common/2_floorplan_scan.tcl

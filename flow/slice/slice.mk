@@ -10,6 +10,9 @@ slice_BLACKBOXES :=
 
 slice_TOP_ROUTING_LAYER := M6
 
+# The floorplan places every pin from the hand-off pin reference
+slice_2_floorplan_INPUTS := flow/pins/stlb_slice.pins
+
 slice_SDC := constraints/stlb_slice_func.sdc
 slice_SDC_MODES := constraints/stlb_slice.sdc constraints/stlb_slice_shift.sdc constraints/stlb_slice_capture.sdc
 
