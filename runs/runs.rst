@@ -49,7 +49,9 @@ slice_power_02d   slice   6_finish  +12.5     0         +9.9      n/a          0
 slice_power_02e   slice   6_finish  +20.1     0         +9.6      n/a          0        56,264  n/a         n/a
 slice_power_02f   slice   6_finish  +1.1      0         +10.6     n/a          0        56,633  n/a         n/a
 slice_power_02g   slice   6_finish  +5.7      0         +9.6      n/a          0        55,889  n/a         n/a
+slice_power_02h   slice   6_finish  +25.1     0         +5.6      n/a          0        56,725  n/a         n/a
 slice_signoff_09  slice   6_finish  +18.8     0         +8.9      n/a          0        56,264  n/a         73%
+slice_signoff_10  slice   6_finish  +24.3     0         +9.1      n/a          0        56,725  n/a         73%
 top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a      n/a     116,443     85%
 top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a      n/a     116,554     85%
 top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a      n/a     118,264     86%
@@ -105,7 +107,9 @@ top_power_02b     top     6_finish  -0.5      -0.7      +5.2      n/a          0
 top_power_02d     top     6_finish  +5.9      0         +4.9      n/a          0        94,916  n/a         n/a
 top_power_02e     top     6_finish  +15.2     0         +5.1      n/a          0        93,386  n/a         n/a
 top_power_02g     top     6_finish  -31.0     -533.6    +4.9      n/a          0        94,291  n/a         n/a
+top_power_02h     top     6_finish  +37.2     0         +4.9      n/a          0        95,883  n/a         n/a
 top_signoff_09    top     6_finish  +24.0     0         +4.5      n/a          0        93,386  n/a         n/a
+top_signoff_10    top     6_finish  +36.7     0         +3.3      n/a          0        95,883  n/a         n/a
 ================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
@@ -190,10 +194,13 @@ The repeat of release 1.3 from a clean clone (top_signoff_07, with
 slice_signoff_07) and the one ``make signoff`` of release 1.4
 (top_signoff_08, with slice_signoff_08), slack from sign-off, are recorded
 in ``top_signoff_08.rst``.
-The memory clock gates and the flow's timing of the slice's outputs (slice
-and top runs 02a to 02g; the top's runs 02a, 02c and 02f are left out, 02a
-and 02f because only their slices were judged, 02c because it was stopped in
-its tree) are recorded in ``top_power_02.rst``, with the flow's slack; the
-runs 02 took the whole flow of both levels in the working tree. The one
-``make signoff`` of release 1.5 (top_signoff_09, with slice_signoff_09,
-slack from sign-off) is recorded in ``top_signoff_09.rst``.
+The memory clock gates, the flow's timing of the slice's outputs and the
+slice's fixed pins (slice and top runs 02a to 02h; the top's runs 02a, 02c
+and 02f are left out, 02a and 02f because only their slices were judged, 02c
+because it was stopped in its tree) are recorded in ``top_power_02.rst``,
+with the flow's slack; the runs 02 took the whole flow of both levels in the
+working tree. The whole sign-off of 02e's layouts (top_signoff_09, with
+slice_signoff_09, slack from sign-off), whose slice pins had moved, is
+recorded in ``top_signoff_09.rst``. The one ``make signoff`` of release 1.5
+(top_signoff_10, with slice_signoff_10, slack from sign-off) is recorded in
+``top_signoff_10.rst``.

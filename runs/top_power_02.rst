@@ -7,7 +7,7 @@ top's own 104.4 mW and each slice's 94.3 mW. The goal of this work is at most
 figure held. This record covers the power measurement, the memory clock gates
 and the tree builder's script for them (runs 02a, 02b and 02e), the flow's
 timing of the slice's outputs against sign-off's (runs 02b to 02g),
-and what was not taken. The whole sign-off of the result is top_signoff_09.
+and what was not taken. The whole sign-off of the result is top_signoff_10.
 
 Every run here is ``make slice slice-views top`` in the working tree, with
 four threads (eight for routing), followed by the sign-off command's checks
@@ -153,13 +153,14 @@ the flat check found 11 slice pins of six groups over budget on the top's
 side, ``u_slice1/lookup_ready[0]`` by 80.6 ps among them, with no hold
 buffer on that path but a chain of eight small repeaters. So the top's side
 of the budgets goes over whichever way the slice's hold is counted, and the
-release keeps 02e: every output counted as sign-off counts it (commit
+release keeps 02e's way: every output counted as sign-off counts it (commit
 61d3321), with the tree of commit 8e21416. The row ``flow:stlb_slice:slack``
-is closed: in 02e the flow reads the slice +20.1 ps, and in its whole
-sign-off (slice_signoff_09) sign-off reads +18.8 ps.
+is closed: in 02e the flow reads the slice +20.1 ps and sign-off +18.8 ps
+(slice_signoff_09), in 02h +25.1 ps and +24.3 ps (slice_signoff_10).
 
-The two pins over budget in 02e stand in ``signoff/pending`` (row
-``flat_timing``). The cause is on the top's side: the top's repair times
+The pins over budget on the top's side stand in ``signoff/pending`` (row
+``flat_timing``): in the release's layouts (02h) ``u_slice0/lookup_ready[0]``
+by 27.0 ps and ``u_slice3/event_corrected[0]`` by 5.9 ps. The cause is on the top's side: the top's repair times
 each slice by the real arcs of its views, so a top path through a slice pin
 may take the time that the slice leaves, and every top path meets. A top
 whose repairs hold the slices to their budgets (each slice output's arc
@@ -170,76 +171,100 @@ of 1,176 input checks in 5 s, and read ``u_slice1/lookup_ready[0]``'s path
 at -74.7 ps, which agrees with the flat check's 80.6 ps. It has not been run
 through a whole top flow, and is not in this release.
 
+Pins (run 02h)
+--------------
+
+The whole sign-off of 02e's layouts (top_signoff_09) passed at both levels,
+but its slice's pin page, written again from the routed DEF, differed from
+release 1.4's in 200 rows: the pin placer puts the slice's pins inside their
+zones by the netlist's connections, and the memory clock gates changed them.
+From commit 98dec48 the slice's floorplan places every signal pin from the
+hand-off pin reference, ``flow/pins/stlb_slice.pins``, written from release
+1.4's LEF. Run 02h is 02e with that floorplan: the slice's LEF passes the
+pin check (574 pin shapes), the slice reads +25.1 ps setup and +5.6 ps hold
+in the flow, and the top +37.2 ps and +4.9 ps. Its flat check: setup
++37.2 ps, hold at FF +4.9 ps in ``func`` and +4.8 ps in ``shift`` and
+``capture``, insertion 468.9 ps at SS and 288.9 ps at FF, skew 69.4 ps and
+38.7 ps; two slice pins over budget on the top's side,
+``u_slice0/lookup_ready[0]`` by 27.0 ps and ``u_slice3/event_corrected[0]``
+by 5.9 ps, which now stand in ``signoff/pending``. Release 1.5 is the whole
+sign-off of this layout (top_signoff_10).
+
 Power after
 -----------
 
-The whole sign-off of commit 7109f02 (top_signoff_09, with slice_signoff_09,
-the layout of 02e), power table by ``make power-table`` on its outputs::
+The whole sign-off of commit 0533895 (top_signoff_10, with slice_signoff_10,
+the layouts of 02h), power table by ``make power-table`` in that run::
 
     stlb_slice: power by group (mW)
     Group                        Instances  Internal  Switching  Leakage  Total
-    memories (Liberty)           17         45.25     0.18       2.191    47.61
+    memories (Liberty)           17         45.25     0.17       2.191    47.61
     memories (estimate)          17                                       20.40
-    clock tree buffers           1883       4.60      4.26       0.013    8.87
-    clock gates                  1533       0.91      0.71       0.001    1.62
-    flops and latches            10517      6.11      0.26       0.007    6.37
-    repeaters and inverters      17516      0.37      1.65       0.038    2.05
-    other logic                  24790      1.00      0.67       0.054    1.73
-    total (the sign-off figure)                                           88.67
+    clock tree buffers           1862       4.44      4.19       0.012    8.64
+    clock gates                  1533       0.90      0.72       0.001    1.62
+    flops and latches            10517      6.11      0.26       0.007    6.38
+    repeaters and inverters      18259      0.36      1.63       0.032    2.02
+    other logic                  24529      1.00      0.66       0.048    1.71
+    total (the sign-off figure)                                           88.37
 
     stlb_top: power by group (mW)
     memories (Liberty)           16         3.53      0.00       2.062    5.60
     memories (estimate)          16                                       16.00
-    hardened blocks (own runs)   4                                        354.66
-    clock tree buffers           3408       6.83      6.74       0.029    13.60
-    clock gates                  2792       1.31      0.58       0.001    1.89
-    flops and latches            18795      8.38      0.28       0.007    8.67
-    repeaters and inverters      44336      3.57      7.63       0.245    11.44
-    other logic                  24035      0.99      0.73       0.068    1.79
-    total (the sign-off figure)                                           413.64
+    hardened blocks (own runs)   4                                        353.50
+    clock tree buffers           3264       5.92      6.49       0.029    12.44
+    clock gates                  2792       1.33      0.57       0.001    1.90
+    flops and latches            18795      8.38      0.31       0.007    8.70
+    repeaters and inverters      47322      3.64      7.63       0.254    11.52
+    other logic                  23690      0.99      0.72       0.072    1.79
+    total (the sign-off figure)                                           411.43
 
 =============================  ===============  ===============
-Figure                         release 1.4      top_signoff_09
+Figure                         release 1.4      top_signoff_10
 =============================  ===============  ===============
-Block power, TT, workload      481.7 mW         413.6 mW (-14.1%)
-Slice power                    94.3 mW          88.7 mW
-Top's own power                104.4 mW         59.0 mW
+Block power, TT, workload      481.7 mW         411.4 mW (-14.6%)
+Slice power                    94.3 mW          88.4 mW
+Top's own power                104.4 mW         57.9 mW
 Slice memories (Liberty)       53.1 mW          47.6 mW
 Top memories (Liberty)         49.9 mW          5.6 mW
-Static IR drop, top            2.31% (16.2 mV)  2.18% (15.2 mV)
-Static IR drop, slice          0.30% (2.10 mV)  0.24% (1.67 mV)
+Static IR drop, top            2.31% (16.2 mV)  2.17% (15.2 mV)
+Static IR drop, slice          0.30% (2.10 mV)  0.25% (1.77 mV)
 =============================  ===============  ===============
 
 The goal of at most 433 mW passes (the sign-off's ``goals``, 5 of 5).
+top_signoff_09 (the layouts of 02e) gave 413.6 mW.
 
 Clock tree and hold
 -------------------
 
-Flat, top_signoff_09 against release 1.4 (``make flat`` on the routed
+Flat, top_signoff_10 against release 1.4 (``make flat`` on the routed
 levels, the same check for both; the hold rows are the worst of each mode at
 FF):
 
 =============================  =====================  =====================
-Figure                         release 1.4            top_signoff_09
+Figure                         release 1.4            top_signoff_10
 =============================  =====================  =====================
-Insertion delay, SS and FF     503.5 ps, 304.7 ps     484.3 ps, 290.2 ps
-Skew, SS and FF                94.1 ps, 57.7 ps       75.2 ps, 40.9 ps
-Each slice's memories, SS      60.1 ps of skew        34.6 ps of skew
-Top memories, SS               9.7 ps of skew         7.4 ps of skew
-Flat setup, SS                 +33.5 ps               +15.7 ps
-Flat hold, func                +4.4 ps                +5.1 ps
-Flat hold, shift and capture   +3.4 ps                +5.1 ps
+Insertion delay, SS and FF     503.5 ps, 304.7 ps     468.9 ps, 288.9 ps
+Skew, SS and FF                94.1 ps, 57.7 ps       69.4 ps, 38.7 ps
+Each slice's memories, SS      60.1 ps of skew        20.9 ps of skew
+Top memories, SS               9.7 ps of skew         36.3 ps of skew
+Flat setup, SS                 +33.5 ps               +37.2 ps
+Flat hold, func                +4.4 ps                +4.9 ps
+Flat hold, shift and capture   +3.4 ps                +4.8 ps
+Top's own hold (sign-off)      +5.4 ps                +3.3 ps
 =============================  =====================  =====================
 
 Each memory's gate lies between its buffer on the register tree and its
-clock pin, and the memories of each slice now come 5 to 40 ps before that
-slice's mean clock arrival at SS (u_slice0: memories 416.7 to 451.3 ps, all
-its sinks 416.7 to 483.9 ps, mean 456.0 ps). In the scan modes ``test_mode`` holds the gates open, so the
-memories are clocked as in release 1.4; the flat timing of ``shift`` and
-``capture`` times them through the gates. The memory gates' enable checks
-(clock-gating setup and hold at each gate's clock pin) are in sign-off's
-``slack`` at every mode and corner, which passed at both levels (54 of 54
-items each); no exception was added.
+clock pin. The memories of each slice come 14 to 35 ps before that slice's
+mean clock arrival at SS (u_slice0: memories 399.5 to 420.4 ps, all its
+sinks 399.5 to 463.6 ps, mean 434.0 ps), and the top's 16 memories spread
+over 36.3 ps (410.0 to 446.3 ps), where release 1.4 had 9.7 ps; both lie
+inside the block's 69.4 ps. In the scan modes ``test_mode`` holds the gates
+open, so the memories are clocked as in release 1.4; the flat timing of
+``shift`` and ``capture`` times them through the gates. The memory gates'
+enable checks (clock-gating setup and hold at each gate's clock pin) are in
+sign-off's ``slack`` at every mode and corner, which passed at both levels
+(54 of 54 items each); no exception was added. The top's own hold at FF fell
+from +5.4 to +3.3 ps.
 
 Not taken
 ---------
@@ -250,9 +275,9 @@ taken, and the goal is met without them:
 * Wider gating of register banks: the slice's flops draw 6.4 mW and its 1,516
   inferred gates 1.4 mW; synthesis already gates every register bank with an
   enable. No figure points to a rarely loaded bank that no gate covers.
-* Threshold voltage: SLVT cells are 11.3% of the slice and 16.3% of the top
-  (17.5% in release 1.4), and their leakage is 0.09 and 0.30 mW at TT; the
-  memories hold 95% and 86% of each level's leakage.
-* The top's repeaters (11.4 mW, 44,336 cells): most are repair buffers on the
+* Threshold voltage: SLVT cells are 9.4% of the slice and 17.4% of the top
+  (17.5% in release 1.4), and their leakage is 0.07 and 0.31 mW at TT; the
+  memories hold 96% and 85% of each level's leakage.
+* The top's repeaters (11.5 mW, 47,322 cells): most are repair buffers on the
   band's long wires between the slices and the top's logic; with the flat
-  setup at +15.7 ps and the budget misses above, none was taken out.
+  setup at +37.2 ps and the budget misses above, none was taken out.

@@ -1,5 +1,5 @@
-top_signoff_09: release 1.5 from one make signoff
-=================================================
+top_signoff_09: a release candidate whose slice pins had moved
+===============================================================
 
 One ``make signoff RECORD=1`` in a clean clone of ``main`` at commit
 7109f02, with an empty build folder: the slice's flow to GDS and views, the
@@ -10,7 +10,16 @@ at 05:07 and ended at 06:29 (81 minutes); for its last twelve minutes the CI
 run of the same commit ran beside it. The layouts are those of run 02e of
 top_power_02 (both DEFs and the flat reports are the same as that run's).
 
-Both levels pass. The run ended with exit status 2 at its last step, the
+Both levels pass, but this layout is not release 1.5: its slice's pins are
+not where release 1.4 had them. The pin placer had put 200 of the slice's
+528 signal pins elsewhere inside their zones, following the netlist with the
+memory clock gates: its slice pin page differs from release 1.4's (written
+from commit f401eea's DEF) in 200 rows, and the hand-off pin check fails on
+its LEF. The slice's
+floorplan now places every pin from the pin reference (commit 98dec48), and
+release 1.5 is the whole run of that layout, top_signoff_10.
+
+The run ended with exit status 2 at its last step, the
 power table: its script added the top's own instances only, while a whole
 top run counts each slice at its own run's power, so the groups (58.98 mW)
 did not add up to the figure (413.64 mW). The script now counts each
