@@ -205,22 +205,22 @@ request's ASID can both match).
 
 .. table:: Answer to a lookup, first matching row
 
-   ==========================================================  ========  =====================================
+   ==========================================================  ========  ===================================================================================
    Condition                                                   Status    Fields
-   ==========================================================  ========  =====================================
+   ==========================================================  ========  ===================================================================================
    a tag word of the set has two flipped bits                  ERROR     ppn, perm, large_page 0
    a match whose data word fails its parity                    ERROR     ppn, perm, large_page 0
    a match that was written after the lookup read it           RETRY     ppn, perm, large_page 0
-   a match with an access bit not in ``perm[2:0]``,            FAULT     ppn and perm 0, large_page of the entry
+   a match with an access bit not in ``perm[2:0]``,            FAULT     ppn and perm 0, large_page of the entry, or of the fill for a FAULT given by a fill
    or ``user`` set and ``perm[3]`` clear,
    or an enclave page and request eid 0
    any other match                                             HIT       ppn, perm and large_page of the entry
    no match                                                    miss      answered after the walk (below)
-   ==========================================================  ========  =====================================
+   ==========================================================  ========  ===================================================================================
 
 For a 2 MB HIT the ppn is ``{ppn[27:9], vpn[8:0]}``. ``corrected`` is 1 when a
-tag word of the set had one flipped bit, whatever the status. The answer's
-``bank`` and ``id`` are always set.
+tag word of the set had one flipped bit, whatever the status. An answer given
+by a fill has ``corrected`` 0. The answer's ``bank`` and ``id`` are always set.
 
 Misses
 ~~~~~~
@@ -235,7 +235,7 @@ it, each by the rules above applied to the filled translation, except:
   of a fill that are still being given out when a matching invalidation, or a
   block of the fill's ppn, reaches the slice are RETRY too.
 * FAULT when the fill has ``fault`` set, or has both ``large_page`` and
-  ``enclave`` set.
+  ``enclave`` set. RETRY comes before FAULT.
 
 The filled page is written into the bank's set (4 KB) or the slice's 2 MB array
 unless the fill answers RETRY, is one of the faulting fills above, or finds an
@@ -261,10 +261,11 @@ Core port rules
 ~~~~~~~~~~~~~~~
 
 * ``req_ready`` is high when the port is out of reset, the reset sweeps are
-  done, and its request queue (an input register and three words behind it)
+  done, and its request queue of three words, the input register's included,
   will have room. The port holds up to 10 answers. A request leaves the queue
   only with a free answer slot, which stays reserved until the core takes its
-  answer.
+  answer. A core whose 10 answer slots are all reserved can have 13 requests
+  outstanding.
 * Answers to one core come in any order. The id tells them apart. When two
   banks answer one core in the same cycle both answers arrive, one after the
   other.
@@ -281,8 +282,9 @@ Walker port rules
   ``{slice, subbank, entry}``, in any order, at any edge after the request's
   transfer. It must not return a fill for a request it has not taken.
 * ``walk_fill_ready`` may be low at any time, for example while a shootdown
-  uses the sequencer. It stays low for the whole of an INV_ASID, INV_EID or
-  INV_ALL, about 3,070 cycles.
+  uses the sequencer. A fill taken during an INV_ASID, INV_EID or INV_ALL
+  waits until the sweep has ended in its slice, so the sweep never removes
+  what the fill writes.
 * Requests from the four slices are sent round-robin. The order among banks is
   free.
 
@@ -321,10 +323,12 @@ acknowledges, and three edges later when one does. The specification's bound is
 12.
 
 ``removed`` counts the entries removed, saturating at 15: for INV_PAGE the 4 KB
-ways and 2 MB entries invalidated in all slices, for BLOCK and REMOVE the
-forward locations invalidated, one for each reverse-index entry of the page,
-whether or not the location still held it. The sweeps report 0. The sweeps
-have no bound and take about 3,070 cycles.
+ways and 2 MB entries invalidated in all slices (the uncorrectable tag words
+that it clears are not counted), for BLOCK and REMOVE the forward locations
+invalidated, one for each reverse-index entry of the page, whether or not the
+location still held it. The sweeps report 0. The sweeps have no bound and take
+about 3,070 cycles. A sweep writes only the entries it removes and the
+uncorrectable tag words it clears.
 
 Every invalidation also stops lookups that are waiting for a walk from caching
 what that walk returns (they answer RETRY). INV_PAGE does this for every
@@ -354,12 +358,12 @@ All registers are 32 bits wide, at byte offsets in ``s_axi_awaddr`` and
 
 .. table:: Register map
 
-   ======  ========================  =========================  ============  ============================================================
+   ======  ========================  =========================  ============  =================================================================================================
    Offset  Name                      Access                     Reset         Fields
-   ======  ========================  =========================  ============  ============================================================
+   ======  ========================  =========================  ============  =================================================================================================
    0x000   ID                        read only                  0x53544C42    constant
    0x004   STATUS                    read only                  0x00000000    [0] init_done, [1] inject_armed
-   0x008   INJECT_CONTROL            read and write             0x00000000    [0] arm, [2:1] target: 0 tag word, 1 data word, 2 reverse word
+   0x008   INJECT_CONTROL            read and write             0x00000000    [0] arm (reads as ``STATUS.inject_armed``), [2:1] target: 0 tag word, 1 data word, 2 reverse word
    0x010   INJECT_MASK_LOW           read and write             0x00000000    mask[31:0]
    0x014   INJECT_MASK_HIGH          read and write             0x00000000    mask[63:32]
    0x020   COUNT_CORRECTED           read, any write clears     0x00000000    answers with ``corrected`` set
@@ -367,7 +371,7 @@ All registers are 32 bits wide, at byte offsets in ``s_axi_awaddr`` and
    0x028   COUNT_WALKS               read, any write clears     0x00000000    walk request transfers
    0x02C   COUNT_SHOOTDOWNS          read, any write clears     0x00000000    acknowledge transfers
    0x030   COUNT_REVERSE_EVICTIONS   read, any write clears     0x00000000    reverse-index entries evicted to make room
-   ======  ========================  =========================  ============  ============================================================
+   ======  ========================  =========================  ============  =================================================================================================
 
 Unnamed bits read 0 and ignore writes.
 
@@ -421,10 +425,11 @@ is XORed into bit ``i`` of at most one word as it is written, after which
   sent to its slice with caching allowed (not of a blocked page), in any
   slice. A fill accepted at the walker port 4 or more ``clk`` cycles after the
   arming write is a candidate, and when several candidates are in flight,
-  which one takes the injection is free. When that fill is written, its tag or
-  data word is injected. When it writes nothing, because its miss entry was
-  marked by an invalidation or an entry already matched, no word is injected
-  and the injection is used up all the same. A 2 MB fill is never injected.
+  which one takes the injection is free. Whether a fill accepted earlier takes
+  the injection is free. When that fill is written, its tag or data word is
+  injected. When it writes nothing, because its miss entry was marked by an
+  invalidation or an entry already matched, no word is injected and the
+  injection is used up all the same. A 2 MB fill is never injected.
 * The reverse target takes the next word written into the reverse index by an
   enclave fill.
 
@@ -449,7 +454,10 @@ The effects seen at the ports:
 * One flipped tag bit: lookups of that set in that bank answer with
   ``corrected`` 1, and those of that page HIT.
   If the bank then has 4 cycles without a lookup or command, the word has been
-  rewritten and later lookups answer with ``corrected`` 0.
+  rewritten and later lookups answer with ``corrected`` 0. Only a lookup's
+  read, hit or miss, writes the corrected word back. Fills, invalidations and
+  sweeps correct the word for their own compare and leave it stored as it is,
+  unless they write that way.
 * Two flipped tag bits: every lookup of that set in that bank answers ERROR
   until an invalidation rewrites the way. A sweep writes an uncorrectable way
   invalid, and so does INV_PAGE of any vpn with that set and the same ``h[2]``,
@@ -515,8 +523,9 @@ for at least 2 ``axi_clk`` cycles.
 * From ``a0`` until ``ar`` every AXI handshake output is low.
 * After ``ar`` the ready outputs of the idle slave are high, so a transfer can
   complete at the next ``axi_clk`` edge.
-* The ``clk`` ports are not affected. Events taken at ``axi_clk`` edges from
-  ``a0`` to ``ar`` are not counted. An injection that a fill had already taken
+* The ``clk`` ports are not affected, and ``STATUS.init_done`` keeps
+  reading 1. Events taken at ``axi_clk`` edges from ``a0`` to the edge before
+  ``ar`` are not counted. An injection that a fill had already taken
   before ``a0`` still happens.
 
 When both resets are low the block is in ``rst_n`` reset, and the AXI domain
@@ -674,8 +683,8 @@ Unused payload bits are 0.
   report, and its acknowledge leaves two edges after it is taken. Fill answers
   of its ppn that the miss queue is giving out at that moment become RETRY.
 * Every command that removes a valid enclave entry reports it before its
-  acknowledge. The acknowledge's ``removed`` counts the entries it cleared
-  (0 for MAINT_INV_LOCATION and MAINT_FILL).
+  acknowledge. The acknowledge's ``removed`` counts the entries it cleared,
+  not the uncorrectable tag words (0 for MAINT_INV_LOCATION and MAINT_FILL).
 * A lookup that would answer from an entry that a command writes after the
   lookup read it answers RETRY.
 

@@ -196,17 +196,18 @@ core pin over a slice into the band did not fit in one cycle (top_place_03).
    ====  ================================================  ==================
 
 Every tag word is corrected in line, before the compare, so a correctable error
-costs no cycle. The corrected word is put in a one-word write-back buffer of
-the sub-bank and written in the next cycle in which the sub-bank's SRAM port is
-idle. A second correction while the buffer is full is answered normally but not
-written back. The write-back is dropped when a fill, invalidation or sweep has
-written that set and way since the lookup read it, or writes it in the same
-cycle, because the buffered word would otherwise bring back an entry that was
-removed, or pair an old tag with a new physical page. Note that a location
-invalidation writes in the first cycle of its command, which can be the cycle
-in which the lookup is in its compare stage (edge 6 to 7). The sub-bank checks
-that stage against the location write too, so such a hit answers RETRY and its
-corrected word is never taken into the buffer.
+costs no cycle. The one-word write-back buffer of the sub-bank takes only a
+lookup's corrected word, hit or miss, and writes it in the next cycle in which
+the sub-bank's SRAM port is idle. A second correction while the buffer is full
+is answered normally but not written back. The write-back is dropped when a
+fill, invalidation or sweep has written that set and way since the lookup read
+it, or writes it in the same cycle, because the buffered word would otherwise
+bring back an entry that was removed, or pair an old tag with a new physical
+page. Note that a location invalidation writes in the first cycle of its
+command, which can be the cycle in which the lookup is in its compare stage
+(edge 6 to 7). The sub-bank checks that stage against the location write too,
+so such a hit answers RETRY and its corrected word is never taken into the
+buffer.
 
 Flow control
 ~~~~~~~~~~~~
@@ -237,7 +238,8 @@ before a lookup is accepted:
 Each core port has an input register in front of a three-word request queue,
 so its registered ``req_ready`` can stay high while the crossbar takes one
 request per cycle, and a request that waits for a slot or a grant holds the
-port's queue, not the core.
+port's queue, not the core. The word in the input register counts as one of
+the queue's three.
 
 Misses, merging and fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,10 +370,10 @@ protocol*, sections Stale reverse entries and Models. A read before the write
 would avoid the stale hit, but it would add the stations of a probe and push
 the acknowledge to edge 11.
 
-ASID, enclave and global sweeps read and rewrite all 256 sets of one sub-bank,
-then of the other, and the whole large-page array, in each slice, between
-lookups. They take about 3,070 cycles. The sequencer takes no fill meanwhile
-(``walk_fill_ready`` is low), so every miss waits that long. The sweeps have no
+ASID, enclave and global sweeps read all 256 sets of one sub-bank, then of the
+other, and the whole large-page array, in each slice, between lookups. They
+take about 3,070 cycles. A fill taken meanwhile waits in its slice until the
+sweep there has ended, so every miss waits that long. The sweeps have no
 latency bound, and they are acknowledged with ``removed`` 0.
 
 Reverse index
@@ -1150,8 +1152,8 @@ settle it.
 #. The reference model writes an uncorrectable tag word invalid only in a
    global sweep. The RTL does so in every page invalidation and every sweep
    that reads the word, which the interface specification follows.
-#. The sweeps take about 3,070 cycles with ``walk_fill_ready`` low, so every
-   miss in the block waits that long. The specification sets no bound.
+#. The sweeps take about 3,070 cycles, so every miss in the block waits that
+   long. The specification sets no bound.
 #. The message model has not finished a run with two shootdowns, so a block
    after a block and a block that meets a stale entry left by an earlier one
    are unchecked there (*Fill, invalidation and block protocol*, section

@@ -25,12 +25,12 @@ The slice executes a fill as follows. The fill is written only when the
 command has ``cache`` set, the entry has not been marked since it was
 allocated, and the fill is not a fault. It is not written when a copy of the
 page already exists in the set or in the large-page array (a fill never makes a
-second copy). A fault fill, and a 2 MB fill with the enclave flag, answers
-every waiting lookup FAULT. Otherwise the lookups are answered HIT or FAULT
-by the permission checks on the fill's data when it was written or a copy
-existed, and RETRY when ``cache`` was clear or the entry was marked. The reports
-come in this order: ``REPORT_REMOVED`` for an evicted valid enclave entry,
-``REPORT_FILLED`` for a written enclave entry, then ``REPORT_ACK``.
+second copy). A waiting lookup is answered RETRY when ``cache`` was clear or
+the entry was marked, even by a fault fill. Otherwise a fault fill, and a 2 MB
+fill with the enclave flag, answers it FAULT, and any other fill HIT or FAULT
+by the permission checks on the fill's data. The reports come in this order:
+``REPORT_REMOVED`` for an evicted valid enclave entry, ``REPORT_FILLED`` for a
+written enclave entry, then ``REPORT_ACK``.
 
 Invalidations
 ~~~~~~~~~~~~~
