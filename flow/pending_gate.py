@@ -6,6 +6,10 @@ Usage: pending_gate.py KEY -- COMMAND...
 Exit 0 when the check passes and KEY is not listed, or when it misses (exit 1)
 and KEY is listed. A listed key whose check passes fails, so that the list is
 kept current. A check that can't run (any other exit code) always fails.
+
+A listed key excuses every miss of its check, not only the one it was listed
+for. A check whose misses each have their own figure therefore reads
+signoff/pending itself, as flow/flat/flat_timing.py does.
 """
 import os
 import subprocess

@@ -116,8 +116,10 @@ $(FLAT_DIR)/timing_%.rpt: $(FLAT_INPUTS) flow/flat/flat_timing.tcl $(FLAT_SDC_DI
 	  $(PNR_RUN) flow/flat/flat_timing.tcl > $(FLAT_DIR)/logs/timing_$*.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/logs/timing_$*.log; exit 1; }; echo "flat: timing $* $$((SECONDS - start)) s"
 
+# The check reads signoff/pending itself, where each pin over budget that is
+# excused stands as its own row with its margin, so it is not run by the gate
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing_$(session).rpt)
-	$(GATE) flat_timing -- $(PYTHON) flow/flat/flat_timing.py --slice-config signoff/stlb_slice.toml \
+	$(PYTHON) flow/flat/flat_timing.py --slice-config signoff/stlb_slice.toml --pending signoff/pending \
 	  --title "$(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE) with $(FLAT_SLICE_DIR)/$(FLAT_SLICE_STAGE), clocks $(FLAT_CLOCKS)" \
 	  --report $(FLAT_DIR)/flat_timing.rpt $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing_$(session).rpt)
 
@@ -132,5 +134,7 @@ flat-timing-tight: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing_$(sessi
 	grep -q "input_ns = \[0.000, 0.050\]" $(FLAT_TIGHT_DIR)/stlb_slice.toml
 	! $(PYTHON) flow/flat/flat_timing.py --slice-config $(FLAT_TIGHT_DIR)/stlb_slice.toml \
 	  --report $(FLAT_TIGHT_DIR)/flat_timing.rpt $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing_$(session).rpt) > /dev/null
-	grep -q "^FAIL func slow u_slice[0-3] input max: [0-9]* pins of lookup_valid+lookup_data over budget" $(FLAT_TIGHT_DIR)/flat_timing.rpt
-	grep -q "^FAIL func fast u_slice[0-3] output min: [0-9]* pins of response_valid+response_data over budget" $(FLAT_TIGHT_DIR)/flat_timing.rpt
+	grep -qE "^MISS flat_timing:budget:func:slow:setup:u_slice[0-3]/lookup_(valid|data)\S* -[0-9.]+ ps, input max of lookup_valid\+lookup_data$$" \
+	  $(FLAT_TIGHT_DIR)/flat_timing.rpt
+	grep -qE "^MISS flat_timing:budget:func:fast:hold:u_slice[0-3]/response_(valid|data)\S* -[0-9.]+ ps, output min of response_valid\+response_data$$" \
+	  $(FLAT_TIGHT_DIR)/flat_timing.rpt

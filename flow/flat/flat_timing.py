@@ -10,8 +10,17 @@ import re
 import sys
 import tomllib
 
-CHECK_LINE = re.compile(r"^CHECK (\w+) worst_slack_ps (\S+) tns_ps (\S+) violations (\d+)$")
+CHECK_LINE = re.compile(r"^CHECK (\w+) worst_slack_ps (-?\d+\.\d+) tns_ps (-?\d+\.\d+) violations (\d+)$")
 ANNOTATION_LINE = re.compile(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$")
+PENDING_ROW = re.compile(r"^(flat_timing:budget:\w+:\w+:(?:setup|hold):\w+/\S+)\s+margin (-?\d+\.\d+) ps(\s|$)")
+
+# Margins are printed to 0.1 ps, so a listed figure also covers a margin up to
+# 0.05 ps worse that rounds to it
+TOLERANCE_PS = 0.05
+
+
+class InputError(Exception):
+    pass
 
 
 def load_config(path):
@@ -59,40 +68,63 @@ def finite(text):
 def read_checks(path):
     checks = {}
     with open(path) as handle:
-        for line in handle:
-            found = CHECK_LINE.match(line.strip())
-            if found:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if line.startswith("CHECK "):
+                found = CHECK_LINE.match(line)
+                if not found or found.group(1) in checks:
+                    raise InputError("%s:%d: can't read '%s'" % (path, number, line))
                 name, worst, tns, count = found.groups()
                 checks[name] = (float(worst), float(tns), int(count))
-            found = ANNOTATION_LINE.match(line.strip())
-            if found:
+            elif line.endswith("unannotated drivers."):
+                found = ANNOTATION_LINE.match(line)
+                if not found or found.group(2) in checks:
+                    raise InputError("%s:%d: can't read '%s'" % (path, number, line))
                 checks[found.group(2)] = int(found.group(1))
     return checks
 
 
+def read_pending(path):
+    """Margin in ps of every flat_timing row of the pending list, by key."""
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].split(":")[0] != "flat_timing":
+                continue
+            found = PENDING_ROW.match(line)
+            if not found or found.group(1) in listed:
+                raise InputError("%s:%d: a flat_timing row must be a budget row, "
+                                 "flat_timing:budget:MODE:CORNER:CHECK:INSTANCE/PIN margin -N.N ps and its reason, "
+                                 "given once" % (path, number))
+            listed[found.group(1)] = float(found.group(2))
+    return listed
+
+
 def port_margins(path, config, mode, sides_judged):
-    """{(instance, group, side): [(margin_ps, pin), ...]}, {instance: [untimed pins]}
-    and the pins that have no group's budget."""
+    """{(instance, group, side): [(margin_ps, pin), ...]}, {instance: [untimed pins]},
+    {pin: why it has no group's budget} and the instances listed."""
     clock = entry_for(config["timing"]["clock"], "clk", mode)
     hold_uncertainty, setup_uncertainty = (1000 * value for value in clock["uncertainty_ns"])
     entries = config["timing"]["port"]
     grouped = any(entry["name"] != ["*"] for entry in entries if mode in entry.get("modes", [mode]))
     margins = {}
     untimed = {}
-    ungrouped = set()
+    unbudgeted = {}
     with open(path, newline="") as handle:
         rows = list(csv.DictReader(handle))
     if not rows:
-        raise ValueError("%s lists no slice pin" % path)
+        raise InputError("%s lists no slice pin" % path)
     for row in rows:
         instance, pin = row["instance"], row["pin"]
         base = re.sub(r"\[\d+\]$", "", pin)
         key = "input_ns" if row["direction"] == "input" else "output_ns"
         budget = entry_for(entries, base, mode, key)
         if budget is None:
-            raise ValueError("no port budget for %s in mode %s" % (pin, mode))
+            unbudgeted[pin] = "no %s budget in mode %s" % (row["direction"], mode)
+            continue
         if grouped and budget["name"] == ["*"]:
-            ungrouped.add(pin)
+            unbudgeted[pin] = "only the budget of \"*\", no group's"
         group = group_name(budget)
         low, high = (1000 * value for value in budget[key])
         period = float(row["period_ps"])
@@ -117,14 +149,14 @@ def port_margins(path, config, mode, sides_judged):
         for side, margin in sides.items():
             if side.split()[1] in sides_judged:
                 margins.setdefault((instance, group, side), []).append((margin, pin))
-    return margins, untimed, sorted(ungrouped)
+    return margins, untimed, unbudgeted, {row["instance"] for row in rows}
 
 
 def main():
-    unreadable = False
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="timing_MODE_CORNER.rpt, each with its _ports.csv")
     parser.add_argument("--slice-config", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--title", default="")
     parser.add_argument("--report", required=True)
     # Setup budgets are judged where setup is signed off, hold budgets at the
@@ -133,60 +165,76 @@ def main():
     parser.add_argument("--hold-corner", default="fast")
     args = parser.parse_args()
 
-    config = load_config(args.slice_config)
-    failures = []
+    errors = []
+    try:
+        config = load_config(args.slice_config)
+        modes = [mode["name"] for mode in config["mode"]]
+        listed = read_pending(args.pending)
+    except (OSError, KeyError, TypeError, tomllib.TOMLDecodeError, InputError) as error:
+        print("ERROR flat_timing.py: %s" % error)
+        return 2
+
+    # Each fault is (key, margin or slack in ps, text); only budget keys can
+    # be listed as pending
+    faults = []
     timing = ["%-8s %-6s %-6s %10s %12s %10s" % ("mode", "corner", "check", "worst_ps", "tns_ps", "failing")]
     instances = ["u_slice%d" % index for index in range(4)]
     ports = ["%-8s %-6s %-11s " % ("mode", "corner", "side") + " ".join("%9s" % name for name in instances)
              + "  %-5s %-22s %s" % ("over", "worst pin", "group")]
     untimed_groups = {}
+    unbudgeted_pins = {}
     annotation = ["%-8s %-6s %12s" % ("mode", "corner", "unannotated")]
     judged_places = 0
+    sessions = set()
     for path in args.reports:
         found = re.search(r"timing_([a-z]+)_([a-z]+)\.rpt$", path)
-        if not found:
-            failures.append("%s is not named timing_MODE_CORNER.rpt" % path)
+        if not found or found.groups() in sessions:
+            errors.append("%s is not named timing_MODE_CORNER.rpt, or repeats a session" % path)
             continue
         mode, corner = found.groups()
+        sessions.add((mode, corner))
         expected = ["setup", "hold"] if corner == "slow" else ["hold"]
         try:
             checks = read_checks(path)
-        except OSError as error:
-            failures.append("%s could not be read: %s" % (path, error))
-            unreadable = True
+        except (OSError, UnicodeDecodeError, InputError) as error:
+            errors.append("%s %s: %s" % (mode, corner, error))
             continue
+
         # A driver with only part of its net in the parasitics means that a
         # netlist and its parasitics come from different layouts
-        if checks.get("partially unannotated") != 0:
-            failures.append("%s %s: partially annotated nets, or no annotation summary" % (mode, corner))
+        if "partially unannotated" not in checks:
+            errors.append("%s %s: no annotation summary in %s" % (mode, corner, path))
+        elif checks["partially unannotated"]:
+            faults.append(("flat_timing:annotation:%s:%s" % (mode, corner), None,
+                           "%d partially annotated drivers" % checks["partially unannotated"]))
         annotation.append("%-8s %-6s %12s" % (mode, corner, checks.get("unannotated", "-")))
         for name in expected:
             if name not in checks:
-                failures.append("%s %s: no %s figures in %s" % (mode, corner, name, path))
+                errors.append("%s %s: no %s figures in %s" % (mode, corner, name, path))
                 continue
             worst, tns, count = checks[name]
             timing.append("%-8s %-6s %-6s %10.2f %12.2f %10d" % (mode, corner, name, worst, tns, count))
             if worst < 0 or count:
-                failures.append("%s %s %s: worst slack %.2f ps, %d failing endpoints" % (mode, corner, name, worst, count))
+                faults.append(("flat_timing:slack:%s:%s:%s" % (mode, corner, name), worst,
+                               "%.2f ps worst slack, %d failing endpoints" % (worst, count)))
 
         csv_path = path[:-len(".rpt")] + "_ports.csv"
         sides_judged = [side for side, judged in (("max", args.setup_corner), ("min", args.hold_corner)) if judged == corner]
         try:
-            margins, untimed, ungrouped = port_margins(csv_path, config, mode, sides_judged)
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            failures.append("%s %s: slice ports could not be judged: %s" % (mode, corner, error))
-            unreadable = True
+            margins, untimed, unbudgeted, listed_instances = port_margins(csv_path, config, mode, sides_judged)
+        except (OSError, ValueError, KeyError, TypeError, InputError) as error:
+            errors.append("%s %s: slice ports could not be judged: %s" % (mode, corner, error))
             continue
-        if ungrouped:
-            failures.append("%s %s: %d slice pins have no group's budget (%s)" % (mode, corner, len(ungrouped), " ".join(ungrouped[:8])))
+        if listed_instances != set(instances):
+            errors.append("%s %s: %s lists slice instances %s" % (mode, corner, csv_path, " ".join(sorted(listed_instances))))
+        for pin, reason in unbudgeted.items():
+            unbudgeted_pins.setdefault("flat_timing:unbudgeted:%s:%s" % (mode, pin), reason)
         judged_places += len(instances)
-        unknown = sorted({instance for instance, _, _ in margins} - set(instances))
-        if unknown:
-            failures.append("%s %s: unexpected slice instances %s" % (mode, corner, " ".join(unknown)))
         for group, side in sorted({(group, side) for _, group, side in margins}):
             cells = []
             over = 0
             worst = None
+            check = "setup" if side.endswith("max") else "hold"
             for instance in instances:
                 pins = margins.get((instance, group, side), [])
                 if not pins:
@@ -194,19 +242,52 @@ def main():
                     continue
                 margin, pin = min(pins)
                 cells.append("%9.1f" % margin)
-                failing = [item for item in pins if item[0] < 0]
-                over += len(failing)
                 if worst is None or margin < worst[0]:
                     worst = (margin, "%s/%s" % (instance, pin))
-                if failing:
-                    failures.append("%s %s %s %s: %d pins of %s over budget, worst %s by %.1f ps"
-                                    % (mode, corner, instance, side, len(failing), group, pin, -margin))
+                for pin_margin, name in sorted(pins):
+                    if pin_margin < 0:
+                        over += 1
+                        key = "flat_timing:budget:%s:%s:%s:%s/%s" % (mode, corner, check, instance, name)
+                        faults.append((key, pin_margin, "%.1f ps, %s of %s" % (pin_margin, side, group)))
             ports.append("%-8s %-6s %-11s " % (mode, corner, side) + " ".join(cells)
                          + "  %-5d %-22s %s" % (over, worst[1] if worst else "-", group))
         for instance in sorted(untimed):
             pins = " ".join(sorted(untimed[instance]))
             untimed_groups.setdefault(pins, []).append("%s/%s/%s" % (mode, corner, instance))
+    faults += [(key, None, reason) for key, reason in unbudgeted_pins.items()]
 
+    # Every mode's setup and hold budgets must have been judged
+    for mode in modes:
+        for corner in sorted({args.setup_corner, args.hold_corner}):
+            if (mode, corner) not in sessions:
+                errors.append("no report of mode %s at corner %s" % (mode, corner))
+
+    # A listed pin stays open while it misses by no more than its listed
+    # margin; a listed pin that no longer misses must leave the list
+    verdicts = []
+    missed = 0
+    for key, figure, text in faults:
+        if key in listed and figure >= listed[key] - TOLERANCE_PS:
+            verdicts.append("PENDING %s %s, listed at %.1f ps" % (key, text, listed[key]))
+            continue
+        missed += 1
+        if key in listed:
+            verdicts.append("MISS %s %s, worse than the %.1f ps listed" % (key, text, listed[key]))
+        else:
+            verdicts.append("MISS %s %s" % (key, text))
+    for key in sorted(set(listed) - {fault[0] for fault in faults}):
+        missed += 1
+        verdicts.append("MISS %s listed at %.1f ps in %s, but not over its budget in these reports"
+                        % (key, listed[key], args.pending))
+
+    if errors:
+        result = "ERROR"
+    elif missed:
+        result = "FAIL, %d MISS lines" % missed
+    elif faults:
+        result = "OPEN, %d listed pins over budget" % len(faults)
+    else:
+        result = "PASS"
     lines = ["Flat timing of " + args.title, "", "Slack by mode, corner and check", ""] + timing
     lines += ["", "Drivers without parasitics (tie cells and unloaded outputs among them)", ""] + annotation
     lines += ["", "Slice pins against their group's budget, setup at %s and hold at %s (worst margin in ps per"
@@ -217,15 +298,15 @@ def main():
         lines.append("%s: %s" % (pins, "everywhere" if len(places) == judged_places else " ".join(places)))
     if not untimed_groups:
         lines.append("none")
-    lines += [""] + ["FAIL " + failure for failure in failures]
-    lines.append("flat timing: " + ("FAIL" if failures else "PASS"))
+    lines += [""] + ["ERROR " + error for error in errors] + verdicts
+    lines.append("flat timing: " + result)
     os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if unreadable:
+    if errors:
         return 2
-    return 1 if failures else 0
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":
