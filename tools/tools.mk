@@ -6,6 +6,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR := laypnr
 pnr_run = $(PNR) -no_splash -threads $(1) -exit
 PNR_RUN = $(call pnr_run,$(THREADS))
+# The routed ECO changes few cells, so it may spend more area on each ps of
+# setup than the router's default price allows (RSZ-9933 in its log).
+pnr_stage_env = $(if $(filter 5_eco,$(1)),PNR_AREA_PER_PERIOD=20)
 
 TOOL_VERSIONS = $(shell $(SYNTH) --version | head -1) / $(shell $(PNR) -version | tail -1)
 
