@@ -67,13 +67,14 @@ previous_6_finish := 5_eco.odb
 
 define layout_stage
 build/$($(1)_DESIGN)/$(2).stamp: build/$($(1)_DESIGN)/$(previous_$(2)) $($(1)_MACRO_LEFS) FORCE
-	@$$(STAMP) $$@ build/$($(1)_DESIGN)/$(previous_$(2)) $$(call stage_inputs,$(1),$(2)) --set 'PNR=$$(call pnr_run,$$(call stage_threads,$(2)))' \
+	@$$(STAMP) $$@ build/$($(1)_DESIGN)/$(previous_$(2)) $$(call stage_inputs,$(1),$(2)) \
+	  --set 'PNR=$$(call pnr_stage_env,$(2)) $$(call pnr_run,$$(call stage_threads,$(2)))' \
 	  $(if $(filter 4_cts,$(2)),--set 'CTS=$$(CTS_ARGS)')
 
 build/$($(1)_DESIGN)/$(2).odb: build/$($(1)_DESIGN)/$(2).stamp
 	@mkdir -p build/$($(1)_DESIGN)/logs build/$($(1)_DESIGN)/reports
 	@echo "$(1) $(2): $$(call stage_script,$(1),$(2))"
-	@$$(call level_env,$(1)) THREADS=$$(call stage_threads,$(2)) STAGE=$(2) \
+	@$$(call level_env,$(1)) THREADS=$$(call stage_threads,$(2)) STAGE=$(2) $$(call pnr_stage_env,$(2)) \
 	  $$(call pnr_run,$$(call stage_threads,$(2))) $$(call stage_script,$(1),$(2)) \
 	  > build/$($(1)_DESIGN)/logs/$(2).log 2>&1 || { tail -40 build/$($(1)_DESIGN)/logs/$(2).log; exit 1; }
 
