@@ -1,8 +1,9 @@
-// Core port: an input register, a three-word request queue, the 10-slot
-// response buffer and the slot count that keeps every lookup in flight sure of
-// a place to answer. A slot is taken when the request leaves for the crossbar
-// and freed when the core takes the response, so a core that takes every
-// answer at once can stream one lookup per cycle with a registered req_ready.
+// Core port: a request queue of three words, the input register's included,
+// the 10-slot response buffer and the slot count that keeps every lookup in
+// flight sure of a place to answer. A slot is taken when the request leaves
+// for the crossbar and freed when the core takes the response, so a core that
+// takes every answer at once can stream one lookup per cycle with a registered
+// req_ready.
 module stlb_core_port
   import stlb_pkg::*;
 (
@@ -28,6 +29,7 @@ module stlb_core_port
   input  logic response_push,
   input  logic [RSP_W-1:0] response_data,
   input  logic response_mark,
+  input  logic [1:0] response_age,
   input  logic mark_all,
   output logic response_held,
   output logic response_marked
@@ -144,6 +146,7 @@ module stlb_core_port
     .push(response_push),
     .push_data(response_data),
     .push_mark(response_mark),
+    .push_age(response_age),
     .pop(rsp_ready),
     .mark_all(mark_all),
     .head_valid(rsp_valid),

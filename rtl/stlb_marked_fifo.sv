@@ -1,7 +1,8 @@
-// Response queue with a registered head word and a mark bit per entry.
-// A mark strobe marks every word held or pushed in that cycle, and the
-// marked output stays high until the last marked word has been popped, which
-// lets an invalidation wait for every older response without counting them.
+// Response queue with a registered head word, and a mark bit and an age per
+// entry. The age counts the edges since the word entered the top, up to three.
+// A mark strobe marks every word that is three edges old after its edge, and
+// the marked output stays high until the last marked word has been popped,
+// which lets an invalidation wait for every older response without counting them.
 // The pop comes late from the per-core arbiters at the other end of the band,
 // so every next state is worked out for both values of pop first, and pop
 // only picks one. The marked output is a register of its own, loaded with the
@@ -16,11 +17,13 @@ module stlb_marked_fifo #(
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic push_mark,
+  input  logic [1:0] push_age,
   input  logic pop,
   input  logic mark_all,
   output logic head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic head_mark,
+  output logic [1:0] head_age,
   output logic marked
 );
 
@@ -28,9 +31,14 @@ module stlb_marked_fifo #(
   localparam int POINTER_W = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
+  function automatic logic [1:0] older(logic [1:0] age);
+    return (age == 2'd3) ? age : age + 2'd1;
+  endfunction
+
   logic [WIDTH-1:0] storage [STORE];
   logic [STORE-1:0] slot_valid;
   logic [STORE-1:0] slot_mark;
+  logic [STORE-1:0][1:0] slot_age;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer_step;
@@ -61,6 +69,10 @@ module stlb_marked_fifo #(
   (* keep *) logic [1:0][COUNT_W-1:0] next_stored;
   (* keep *) logic [1:0][STORE-1:0] next_slot_valid;
   (* keep *) logic [1:0][STORE-1:0] next_slot_mark;
+  logic [1:0][1:0] next_head_age;
+  logic [1:0][STORE-1:0][1:0] next_slot_age;
+  logic [1:0] next_head_old;
+  logic [1:0][STORE-1:0] next_slot_old;
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
     logic refill;
@@ -108,18 +120,47 @@ module stlb_marked_fifo #(
         end
       end
     end
+
+    // Ages, worked out apart from the valid bits: a word that is kept grows
+    // older, and only a pushed word takes push_age. The response queues push
+    // new words of age 0, so there the push reaches no age and no old flag,
+    // which keeps the late push input at its old load.
+    always_comb begin
+      if (!refill) begin
+        next_head_age[outcome] = older(head_age);
+        next_head_old[outcome] = head_valid && head_age >= 2'd2;
+      end else if (from_storage) begin
+        next_head_age[outcome] = older(slot_age[read_pointer]);
+        next_head_old[outcome] = slot_age[read_pointer] >= 2'd2;
+      end else begin
+        next_head_age[outcome] = push_age;
+        next_head_old[outcome] = push && push_age == 2'd3;
+      end
+      for (int slot = 0; slot < STORE; slot++) begin
+        if (slot_valid[slot] && !(from_storage && read_pointer == POINTER_W'(slot))) begin
+          next_slot_age[outcome][slot] = older(slot_age[slot]);
+          next_slot_old[outcome][slot] = slot_age[slot] >= 2'd2;
+        end else begin
+          next_slot_age[outcome][slot] = (store_push && write_pointer == POINTER_W'(slot)) ? push_age : '0;
+          next_slot_old[outcome][slot] = store_push && write_pointer == POINTER_W'(slot) && push_age == 2'd3;
+        end
+      end
+    end
   end
 
   // Marks after the edge: a pop takes the head word's mark away and a push
   // adds its own, so pop and push pass through one gate each. Under the strobe
-  // every word held after the edge is marked.
+  // every word that has been in the top for three edges or more after this
+  // edge is marked as well.
   logic slots_marked;
   logic marked_after;
-  logic held_after;
+  logic [1:0] old_after;
 
   assign slots_marked = slot_mark != '0;
   assign marked_after = (pop ? slots_marked : marked) || (push && push_mark);
-  assign held_after = (!pop && head_valid) || (stored != '0) || push;
+
+  assign old_after[0] = next_head_old[0] || next_slot_old[0] != '0;
+  assign old_after[1] = next_head_old[1] || next_slot_old[1] != '0;
 
   // state, picked by pop, with the mark strobe applied last
   always_ff @(posedge clk) begin
@@ -137,9 +178,9 @@ module stlb_marked_fifo #(
       stored <= next_stored[pop];
       slot_valid <= next_slot_valid[pop];
       if (mark_all) begin
-        head_mark <= next_head_valid[pop];
-        slot_mark <= next_slot_valid[pop];
-        marked <= held_after;
+        head_mark <= next_head_mark[pop] || next_head_old[pop];
+        slot_mark <= next_slot_mark[pop] | next_slot_old[pop];
+        marked <= marked_after || old_after[pop];
       end else begin
         head_mark <= next_head_mark[pop];
         slot_mark <= next_slot_mark[pop];
@@ -157,6 +198,8 @@ module stlb_marked_fifo #(
   // The head word is loaded in every cycle, so that pop only selects it.
   always_ff @(posedge clk) begin
     head_data <= next_head_data[pop];
+    head_age <= next_head_age[pop];
+    slot_age <= next_slot_age[pop];
   end
 
   always_ff @(posedge clk) begin

@@ -39,6 +39,9 @@ module stlb_registers
   output logic [TAG_WORD_W-1:0] inject_mask_east,
   input  logic inject_used_fill,
   input  logic inject_used_reverse,
+  input  logic inject_busy,
+  output logic [TAG_WORD_W-1:0] fill_mask,
+  output logic [TAG_WORD_W-1:0] fill_mask_east,
 
   // clk-domain events
   input  logic [2*SLICES-1:0] event_corrected,
@@ -117,6 +120,17 @@ module stlb_registers
   end
 
   assign inject_ready = inject_armed && !inject_pending;
+
+  // The slices XOR the mask into a fill's word when they write it, which can be
+  // long after the fill took the injection and the arm bit was cleared. The
+  // mask is therefore held on the clk side from that edge until the fill is
+  // written, against later mask writes and s_axi_aresetn.
+  always_ff @(posedge clk) begin
+    if (!inject_busy) begin
+      fill_mask <= inject_mask;
+      fill_mask_east <= inject_mask_east;
+    end
+  end
 
   // axi side: slave
   logic axi_reset;

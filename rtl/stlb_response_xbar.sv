@@ -17,6 +17,7 @@ module stlb_response_xbar
   output logic [7:0] core_push,
   output logic [7:0][RSP_W-1:0] core_response,
   output logic [7:0] core_mark,
+  output logic [7:0][1:0] core_age,
 
   // invalidation drain
   input  logic mark_all,
@@ -34,6 +35,7 @@ module stlb_response_xbar
   logic [7:0] head_valid;
   logic [7:0][QUEUE_W-1:0] head_data;
   logic [7:0] head_mark;
+  logic [7:0][1:0] head_age;
   logic [7:0][7:0] grant;
   logic [7:0] pop;
 
@@ -48,11 +50,13 @@ module stlb_response_xbar
       .push(response_valid[bank]),
       .push_data({8'(1) << response_data[bank][RESPONSE_W-1 -: CORE_W], response_data[bank][RSP_W-4:0]}),
       .push_mark(1'b0),
+      .push_age(2'd0),
       .pop(pop[bank]),
       .mark_all(mark_all),
       .head_valid(head_valid[bank]),
       .head_data(head_data[bank]),
       .head_mark(head_mark[bank]),
+      .head_age(head_age[bank]),
       .marked(queue_marked[bank])
     );
   end
@@ -64,6 +68,7 @@ module stlb_response_xbar
     logic [7:0] request;
     logic [RSP_W-1:0] selected;
     logic selected_mark;
+    logic [1:0] selected_age;
 
     for (genvar bank = 0; bank < 8; bank++) begin : g_request
       assign request[bank] = head_valid[bank] && head_data[bank][RSP_W-3+core];
@@ -82,15 +87,18 @@ module stlb_response_xbar
     always_comb begin
       selected = '0;
       selected_mark = 1'b0;
+      selected_age = '0;
       for (int bank = 0; bank < 8; bank++) begin
         selected = selected | ({RSP_W{grant[core][bank]}} & {3'(bank), head_data[bank][RSP_W-4:0]});
         selected_mark = selected_mark | (grant[core][bank] & head_mark[bank]);
+        selected_age = selected_age | ({2{grant[core][bank]}} & head_age[bank]);
       end
     end
 
     assign core_push[core] = request != '0;
     assign core_response[core] = selected;
     assign core_mark[core] = selected_mark;
+    assign core_age[core] = (selected_age == 2'd3) ? selected_age : selected_age + 2'd1;
   end
 
   // queue pops

@@ -1,6 +1,6 @@
 // Fill and invalidation sequencer: walker misses out, fills in, one shootdown
-// at a time, and the only master of the shared maintenance bus, where each
-// slice has four credits that its acknowledge reports return. A block reads
+// at a time, and the only master of the slices' maintenance channels, where
+// each slice has four credits that its acknowledge reports return. A block reads
 // the reverse index once no fill or victim of its page is in flight,
 // invalidates every location found, and stays remembered until the walks
 // outstanding at that time have been sent their fills, which then go uncached.
@@ -36,8 +36,7 @@ module stlb_sequencer
   output logic [SLICES-1:0] slice_walk_ready,
   input  logic [SLICES-1:0][SLICE_WALK_W-1:0] slice_walk_data,
   output logic [SLICES-1:0] maint_valid,
-  output logic [MAINT_W-1:0] maint_data,
-  output logic [MAINT_W-1:0] maint_data_east,
+  output logic [SLICES-1:0][MAINT_W-1:0] maint_data,
   input  logic [SLICES-1:0] report_valid,
   output logic [SLICES-1:0] report_ready,
   input  logic [SLICES-1:0][REPORT_W-1:0] report_data,
@@ -76,6 +75,7 @@ module stlb_sequencer
   input  logic inject_ready,
   input  logic [1:0] inject_target,
   output logic inject_used,
+  output logic inject_busy,
   output logic walk_event,
   output logic shootdown_event
 );
@@ -242,9 +242,9 @@ module stlb_sequencer
   logic [SLICES-1:0] intake_pop;
   logic [SLICES-1:0][1:0] intake_occupancy_next;
   logic [SLICES-1:0] tag_valid;
-  logic [SLICES-1:0][4:0] tag_head;
+  logic [SLICES-1:0][5:0] tag_head;
   logic [SLICES-1:0] tag_push;
-  logic [4:0] tag_pushed;
+  logic [5:0] tag_pushed;
   logic [SLICES-1:0][2:0] tag_occupancy_next;
   logic [SLICES-1:0] credit;
   logic [SLICES-1:0] is_ack;
@@ -282,7 +282,7 @@ module stlb_sequencer
     end
 
     stlb_fifo #(
-      .WIDTH(5),
+      .WIDTH(6),
       .DEPTH(MAINT_DEPTH)
     ) u_tag_queue (
       .clk(clk),
@@ -409,7 +409,8 @@ module stlb_sequencer
   assign fill_fault = fill.fault || (fill.large_page && fill.enclave);
   assign fill_cache = !fill_blocked;
   assign fill_tracked = fill.enclave;
-  assign fill_inject = inject_ready && fill_cache && !fill_fault && !fill.large_page && inject_target[1] == 1'b0;
+  assign fill_inject = inject_ready && !inject_busy && fill_cache && !fill_fault && !fill.large_page
+    && inject_target[1] == 1'b0;
 
   maint_fill_t fill_payload;
 
@@ -431,17 +432,22 @@ module stlb_sequencer
   assign walk_clear_id = {fill.slice, fill.subbank, fill.entry};
 
   // shootdown commands
+  // A block sends its location invalidations to every slice that holds a copy
+  // in one cycle, so that its acknowledge does not grow with the number of
+  // slices. A second copy in one slice goes a cycle later.
   logic sd_command_valid;
   logic [SLICES-1:0] sd_command_slices;
-  logic [MAINT_W-1:0] sd_command;
+  logic [SLICES-1:0][MAINT_W-1:0] sd_command;
+  logic [2:0] sd_command_count;
   logic sd_go;
   logic [3:0] broadcast_op;
   logic [REVERSE_WAYS-1:0] issued;
   logic [REVERSE_WAYS-1:0] remaining;
-  logic [REVERSE_WAYS-1:0] pick;
-  logic [LOCATION_W-1:0] pick_location;
+  logic [REVERSE_WAYS-1:0] picks;
+  logic [SLICES-1:0][REVERSE_WAYS-1:0] slice_remaining;
+  logic [SLICES-1:0][REVERSE_WAYS-1:0] slice_pick;
   maint_invalidate_t invalidate_payload;
-  maint_location_t location_payload;
+  maint_location_t [SLICES-1:0] location_payload;
   maint_location_t evict_payload;
 
   always_comb begin
@@ -458,31 +464,60 @@ module stlb_sequencer
   assign invalidate_payload.vpn = sd.addr;
 
   assign remaining = lookup_hits & ~issued;
-  assign pick = remaining & (~remaining + REVERSE_WAYS'(1));
 
-  always_comb begin
-    pick_location = '0;
-    for (int way = 0; way < REVERSE_WAYS; way++) begin
-      if (pick[way]) begin
-        pick_location = lookup_locations[way];
+  // lowest remaining copy of each slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_pick
+    logic [LOCATION_W-1:0] pick_location;
+
+    for (genvar way = 0; way < REVERSE_WAYS; way++) begin : g_way
+      assign slice_remaining[slice][way] = remaining[way] && lookup_locations[way][LOCATION_W-1 -: 2] == 2'(slice);
+    end
+
+    assign slice_pick[slice] = slice_remaining[slice] & (~slice_remaining[slice] + REVERSE_WAYS'(1));
+
+    always_comb begin
+      pick_location = '0;
+      for (int way = 0; way < REVERSE_WAYS; way++) begin
+        if (slice_pick[slice][way]) begin
+          pick_location = lookup_locations[way];
+        end
       end
     end
+
+    assign {location_payload[slice].subbank, location_payload[slice].set, location_payload[slice].way}
+      = pick_location[LOCATION_W-3:0];
+    assign location_payload[slice].ppn = block_ppn;
   end
 
-  assign {location_payload.subbank, location_payload.set, location_payload.way} = pick_location[LOCATION_W-3:0];
-  assign location_payload.ppn = block_ppn;
+  always_comb begin
+    picks = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      picks = picks | slice_pick[slice];
+    end
+  end
 
   always_comb begin
     sd_command_valid = 1'b0;
     sd_command_slices = '0;
-    sd_command = {broadcast_op, (MAINT_W-4)'(invalidate_payload)};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sd_command[slice] = {broadcast_op, (MAINT_W-4)'(invalidate_payload)};
+    end
     if (sd_state == SD_DECODE && sd_broadcast) begin
       sd_command_valid = 1'b1;
       sd_command_slices = '1;
     end else if (sd_state == SD_ISSUE && remaining != '0) begin
       sd_command_valid = 1'b1;
-      sd_command_slices[pick_location[LOCATION_W-1 -: 2]] = 1'b1;
-      sd_command = {MAINT_INV_LOCATION, (MAINT_W-4)'(location_payload)};
+      for (int slice = 0; slice < SLICES; slice++) begin
+        sd_command_slices[slice] = slice_remaining[slice] != '0;
+        sd_command[slice] = {MAINT_INV_LOCATION, (MAINT_W-4)'(location_payload[slice])};
+      end
+    end
+  end
+
+  always_comb begin
+    sd_command_count = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sd_command_count = sd_command_count + 3'(sd_command_slices[slice]);
     end
   end
 
@@ -495,17 +530,37 @@ module stlb_sequencer
   assign fill_go = !sd_command_valid && !evict_valid && fill_valid && credit[fill.slice] && (!fill_tracked || table_free);
   assign inject_used = fill_go && fill_inject;
 
+  // The top bit of a command's tag says that the fill took the injection.
   always_comb begin
     tag_push = '0;
-    tag_pushed = {TAG_SHOOTDOWN, 2'd0, sd_state == SD_ISSUE};
+    tag_pushed = {1'b0, TAG_SHOOTDOWN, 2'd0, sd_state == SD_ISSUE};
     if (sd_go) begin
       tag_push = sd_command_slices;
     end else if (evict_go) begin
       tag_push[evict_location[LOCATION_W-1 -: 2]] = 1'b1;
-      tag_pushed = {TAG_EVICT, evict_index};
+      tag_pushed = {1'b0, TAG_EVICT, evict_index};
     end else if (fill_go) begin
       tag_push[fill.slice] = 1'b1;
-      tag_pushed = fill_tracked ? {TAG_TABLE, table_index} : {TAG_FILL, 3'd0};
+      tag_pushed = {fill_inject, fill_tracked ? {TAG_TABLE, table_index} : {TAG_FILL, 3'd0}};
+    end
+  end
+
+  // The injected word is written before its fill is acknowledged. Until then
+  // the top holds the mask for the slices and gives no further injection.
+  logic injected_acked;
+
+  always_comb begin
+    injected_acked = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      injected_acked = injected_acked || (is_ack[slice] && tag_head[slice][5]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_busy <= 1'b0;
+    end else begin
+      inject_busy <= inject_used || (inject_busy && !injected_acked);
     end
   end
 
@@ -523,22 +578,21 @@ module stlb_sequencer
   // valid flags alone, which keeps the credit checks off the data path. It is
   // only loaded with a go, and then the two choices agree.
   always_comb begin
-    if (sd_command_valid) begin
-      maint_next = sd_command;
-    end else if (evict_valid) begin
+    if (evict_valid) begin
       maint_next = {MAINT_INV_LOCATION, (MAINT_W-4)'(evict_payload)};
     end else begin
       maint_next = {MAINT_FILL, (MAINT_W-4)'(fill_payload)};
     end
   end
 
-  // The east slices are mirrored, so their maintenance pins sit at the far
-  // east end of the die. They get a copy of the bus register of their own,
-  // loaded in the same cycle, which keeps the west slices' loads off that run.
+  // Each slice has a command register of its own, which can stand beside its
+  // pins (the east slices are mirrored, so theirs sit at the far east end of
+  // the die), and a block can send each slice a different location.
   always_ff @(posedge clk) begin
     if (sd_go || evict_go || fill_go) begin
-      maint_data <= maint_next;
-      maint_data_east <= maint_next;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        maint_data[slice] <= sd_command_valid ? sd_command[slice] : maint_next;
+      end
     end
   end
 
@@ -546,8 +600,11 @@ module stlb_sequencer
   // The final slice report reaches the sequencer at least one cycle after the
   // last response that read before the writes has entered the top, so the
   // held flag of the cycle before is enough to decide whether to mark. The
-  // marked flag can only be trusted from the second cycle after the strobe,
-  // and marks are only ever removed after that, so a late flag only waits longer.
+  // strobe reaches the queues two edges after that cycle, and they mark only
+  // the words that have been in the top for three edges by then, which are the
+  // ones that the held flag saw. The marked flag can only be trusted from the
+  // second cycle after the strobe, and marks are only ever removed after that,
+  // so a late flag only waits longer.
   logic held_seen;
   logic marked_seen;
   logic marks_settled;
@@ -592,7 +649,7 @@ module stlb_sequencer
   always_comb begin
     sd_commands_next = sd_commands - 5'(acks);
     if (sd_go) begin
-      sd_commands_next = sd_commands_next + (sd_state == SD_ISSUE ? 5'd1 : 5'(SLICES));
+      sd_commands_next = sd_commands_next + 5'(sd_command_count);
     end
   end
 
@@ -701,10 +758,10 @@ module stlb_sequencer
         end
         SD_ISSUE: begin
           if (sd_go) begin
-            issued <= issued | pick;
-            pending <= pending + 5'd1 - 5'(acks);
+            issued <= issued | picks;
+            pending <= pending + 5'(sd_command_count) - 5'(acks);
           end
-          if ((remaining & ~(sd_go ? pick : '0)) == '0) begin
+          if ((remaining & ~(sd_go ? picks : '0)) == '0) begin
             sd_state <= SD_WAIT;
           end
         end

@@ -1,7 +1,8 @@
 // Lookup sub-bank: four ways of 256 sets, tags in 256x64 SRAMs and physical pages
 // in 256x34 SRAMs, with the lookup pipeline from the slice input register to the
 // slice output register. Every tag word read is corrected in line before the
-// compare, and a corrected word is written back later in a free SRAM cycle.
+// compare, and a lookup's corrected word is written back later in a free SRAM
+// cycle.
 // Maintenance probes run through the same stations as lookups and write in the
 // slot three cycles after their own, which the sub-bank keeps free of lookups.
 // A location invalidation writes at once, and the lookup in the input stage
@@ -495,46 +496,6 @@ module stlb_subbank
     assign probe_ppn[w*PPN_W +: PPN_W] = compare_data[w].ppn;
   end
 
-  // pseudo-LRU: init clears, a fill marks its way as used, then a 4 KB hit does
-  logic plru_write;
-  logic [SET_W-1:0] plru_write_set;
-  logic [2:0] plru_write_mask;
-  logic [2:0] plru_write_bits;
-  logic select_lookup;
-  logic select_hit_small;
-  logic [WAY_W-1:0] select_way;
-  request_t select_request;
-
-  always_comb begin
-    plru_write = 1'b0;
-    plru_write_set = compare_request.vpn[SET_W-1:0];
-    plru_write_mask = 3'b111;
-    plru_write_bits = 3'b000;
-    if (!init_done) begin
-      plru_write = 1'b1;
-      plru_write_set = init_set;
-    end else if (compare_fill && !duplicate) begin
-      plru_write = 1'b1;
-      plru_write_mask = {victim[1], !victim[1], 1'b1};
-      plru_write_bits = {!victim[0], !victim[0], !victim[1]};
-    end else if (select_lookup && select_hit_small) begin
-      plru_write = 1'b1;
-      plru_write_set = select_request.vpn[SET_W-1:0];
-      plru_write_mask = {select_way[1], !select_way[1], 1'b1};
-      plru_write_bits = {!select_way[0], !select_way[0], !select_way[1]};
-    end
-  end
-
-  stlb_plru_table u_plru (
-    .clk(clk),
-    .read_set(syndrome_request.vpn[SET_W-1:0]),
-    .read_bits(plru_bits),
-    .write_valid(plru_write),
-    .write_set(plru_write_set),
-    .write_mask(plru_write_mask),
-    .write_bits(plru_write_bits)
-  );
-
   // A location clear can write the set while the lookup is in this stage, which
   // the killed ways, registered a stage earlier, do not show. Such a hit answers
   // RETRY from the select stage, and its corrected word is not taken.
@@ -632,6 +593,51 @@ module stlb_subbank
     end
   end
 
+  // pseudo-LRU: init clears, a fill marks its way as used, and so does a 4 KB hit
+  // Both updates are written from the compare stage, which holds one lookup or
+  // one probe, so a hit's update and a fill's never fall in the same cycle on
+  // the table's one write port.
+  logic plru_write;
+  logic [SET_W-1:0] plru_write_set;
+  logic [2:0] plru_write_mask;
+  logic [2:0] plru_write_bits;
+  logic [WAY_W-1:0] plru_way;
+  logic plru_hit;
+  logic select_lookup;
+  logic select_hit_small;
+  logic [WAY_W-1:0] select_way;
+  request_t select_request;
+
+  assign plru_hit = hit_small && !hit_killed && status != STATUS_ERROR;
+  assign plru_way = compare_fill ? victim : hit_way;
+
+  always_comb begin
+    plru_write = 1'b0;
+    plru_write_set = compare_request.vpn[SET_W-1:0];
+    plru_write_mask = {plru_way[1], !plru_way[1], 1'b1};
+    plru_write_bits = {!plru_way[0], !plru_way[0], !plru_way[1]};
+    if (!init_done) begin
+      plru_write = 1'b1;
+      plru_write_set = init_set;
+      plru_write_mask = 3'b111;
+      plru_write_bits = 3'b000;
+    end else if (compare_fill) begin
+      plru_write = !duplicate;
+    end else if (compare_lookup) begin
+      plru_write = plru_hit;
+    end
+  end
+
+  stlb_plru_table u_plru (
+    .clk(clk),
+    .read_set(syndrome_request.vpn[SET_W-1:0]),
+    .read_bits(plru_bits),
+    .write_valid(plru_write),
+    .write_set(plru_write_set),
+    .write_mask(plru_write_mask),
+    .write_bits(plru_write_bits)
+  );
+
   logic select_miss;
   logic [1:0] select_status;
   logic select_corrected;
@@ -657,7 +663,7 @@ module stlb_subbank
       select_miss <= is_miss;
       select_status <= status;
       select_corrected <= |compare_single;
-      select_hit_small <= hit_small && !hit_killed && status != STATUS_ERROR;
+      select_hit_small <= plru_hit;
       select_way <= hit_way;
       select_large <= hit_large && !hit_killed && status != STATUS_ERROR;
       select_large_index <= compare_large_index;

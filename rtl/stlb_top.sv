@@ -156,6 +156,7 @@ module stlb_top
   logic [7:0] core_push;
   logic [7:0][RSP_W-1:0] core_response;
   logic [7:0] core_mark;
+  logic [7:0][1:0] core_age;
   logic [7:0] core_held;
   logic [7:0] core_marked;
   logic mark_responses;
@@ -233,6 +234,7 @@ module stlb_top
     .response_push(core_push[0]),
     .response_data(core_response[0]),
     .response_mark(core_mark[0]),
+    .response_age(core_age[0]),
     .mark_all(mark_responses),
     .response_held(core_held[0]),
     .response_marked(core_marked[0])
@@ -255,6 +257,7 @@ module stlb_top
     .response_push(core_push[1]),
     .response_data(core_response[1]),
     .response_mark(core_mark[1]),
+    .response_age(core_age[1]),
     .mark_all(mark_responses),
     .response_held(core_held[1]),
     .response_marked(core_marked[1])
@@ -277,6 +280,7 @@ module stlb_top
     .response_push(core_push[2]),
     .response_data(core_response[2]),
     .response_mark(core_mark[2]),
+    .response_age(core_age[2]),
     .mark_all(mark_responses),
     .response_held(core_held[2]),
     .response_marked(core_marked[2])
@@ -299,6 +303,7 @@ module stlb_top
     .response_push(core_push[3]),
     .response_data(core_response[3]),
     .response_mark(core_mark[3]),
+    .response_age(core_age[3]),
     .mark_all(mark_responses),
     .response_held(core_held[3]),
     .response_marked(core_marked[3])
@@ -321,6 +326,7 @@ module stlb_top
     .response_push(core_push[4]),
     .response_data(core_response[4]),
     .response_mark(core_mark[4]),
+    .response_age(core_age[4]),
     .mark_all(mark_responses),
     .response_held(core_held[4]),
     .response_marked(core_marked[4])
@@ -343,6 +349,7 @@ module stlb_top
     .response_push(core_push[5]),
     .response_data(core_response[5]),
     .response_mark(core_mark[5]),
+    .response_age(core_age[5]),
     .mark_all(mark_responses),
     .response_held(core_held[5]),
     .response_marked(core_marked[5])
@@ -365,6 +372,7 @@ module stlb_top
     .response_push(core_push[6]),
     .response_data(core_response[6]),
     .response_mark(core_mark[6]),
+    .response_age(core_age[6]),
     .mark_all(mark_responses),
     .response_held(core_held[6]),
     .response_marked(core_marked[6])
@@ -387,6 +395,7 @@ module stlb_top
     .response_push(core_push[7]),
     .response_data(core_response[7]),
     .response_mark(core_mark[7]),
+    .response_age(core_age[7]),
     .mark_all(mark_responses),
     .response_held(core_held[7]),
     .response_marked(core_marked[7])
@@ -424,6 +433,7 @@ module stlb_top
     .core_push(core_push),
     .core_response(core_response),
     .core_mark(core_mark),
+    .core_age(core_age),
     .mark_all(mark_responses),
     .queue_held(queue_held),
     .queue_marked(queue_marked)
@@ -434,13 +444,15 @@ module stlb_top
   logic [SLICES-1:0] slice_walk_ready;
   logic [SLICES-1:0][SLICE_WALK_W-1:0] slice_walk_data;
   logic [SLICES-1:0] maint_valid;
-  logic [MAINT_W-1:0] maint_data;
-  logic [MAINT_W-1:0] maint_data_east;
+  logic [SLICES-1:0][MAINT_W-1:0] maint_data;
   logic [SLICES-1:0] report_valid;
   logic [SLICES-1:0] report_ready;
   logic [SLICES-1:0][REPORT_W-1:0] report_data;
   logic [TAG_WORD_W-1:0] inject_mask;
   logic [TAG_WORD_W-1:0] inject_mask_east;
+  logic [TAG_WORD_W-1:0] fill_mask;
+  logic [TAG_WORD_W-1:0] fill_mask_east;
+  logic inject_busy;
   logic [2*SLICES-1:0] event_corrected;
   logic [2*SLICES-1:0] event_uncorrectable;
   logic [SLICES-1:0] slice_init_done;
@@ -459,11 +471,11 @@ module stlb_top
     .walk_ready(slice_walk_ready[0]),
     .walk_data(slice_walk_data[0]),
     .maint_valid(maint_valid[0]),
-    .maint_data(maint_data),
+    .maint_data(maint_data[0]),
     .report_valid(report_valid[0]),
     .report_ready(report_ready[0]),
     .report_data(report_data[0]),
-    .inject_mask(inject_mask),
+    .inject_mask(fill_mask),
     .event_corrected(event_corrected[1:0]),
     .event_uncorrectable(event_uncorrectable[1:0]),
     .init_done(slice_init_done[0]),
@@ -485,11 +497,11 @@ module stlb_top
     .walk_ready(slice_walk_ready[1]),
     .walk_data(slice_walk_data[1]),
     .maint_valid(maint_valid[1]),
-    .maint_data(maint_data_east),
+    .maint_data(maint_data[1]),
     .report_valid(report_valid[1]),
     .report_ready(report_ready[1]),
     .report_data(report_data[1]),
-    .inject_mask(inject_mask_east),
+    .inject_mask(fill_mask_east),
     .event_corrected(event_corrected[3:2]),
     .event_uncorrectable(event_uncorrectable[3:2]),
     .init_done(slice_init_done[1]),
@@ -511,11 +523,11 @@ module stlb_top
     .walk_ready(slice_walk_ready[2]),
     .walk_data(slice_walk_data[2]),
     .maint_valid(maint_valid[2]),
-    .maint_data(maint_data),
+    .maint_data(maint_data[2]),
     .report_valid(report_valid[2]),
     .report_ready(report_ready[2]),
     .report_data(report_data[2]),
-    .inject_mask(inject_mask),
+    .inject_mask(fill_mask),
     .event_corrected(event_corrected[5:4]),
     .event_uncorrectable(event_uncorrectable[5:4]),
     .init_done(slice_init_done[2]),
@@ -537,11 +549,11 @@ module stlb_top
     .walk_ready(slice_walk_ready[3]),
     .walk_data(slice_walk_data[3]),
     .maint_valid(maint_valid[3]),
-    .maint_data(maint_data_east),
+    .maint_data(maint_data[3]),
     .report_valid(report_valid[3]),
     .report_ready(report_ready[3]),
     .report_data(report_data[3]),
-    .inject_mask(inject_mask_east),
+    .inject_mask(fill_mask_east),
     .event_corrected(event_corrected[7:6]),
     .event_uncorrectable(event_uncorrectable[7:6]),
     .init_done(slice_init_done[3]),
@@ -635,7 +647,6 @@ module stlb_top
     .slice_walk_data(slice_walk_data),
     .maint_valid(maint_valid),
     .maint_data(maint_data),
-    .maint_data_east(maint_data_east),
     .report_valid(report_valid),
     .report_ready(report_ready),
     .report_data(report_data),
@@ -668,6 +679,7 @@ module stlb_top
     .inject_ready(inject_ready),
     .inject_target(inject_target),
     .inject_used(inject_used_fill),
+    .inject_busy(inject_busy),
     .walk_event(walk_event),
     .shootdown_event(shootdown_event)
   );
@@ -732,6 +744,9 @@ module stlb_top
     .inject_target(inject_target),
     .inject_mask(inject_mask),
     .inject_mask_east(inject_mask_east),
+    .inject_busy(inject_busy),
+    .fill_mask(fill_mask),
+    .fill_mask_east(fill_mask_east),
     .inject_used_fill(inject_used_fill),
     .inject_used_reverse(inject_used_reverse),
     .event_corrected(event_corrected),

@@ -3709,6 +3709,552 @@ module stlb_tb;
     expect_register(REG_COUNT_SHOOTDOWNS, 32'(shootdown_count), "shootdowns counted");
   endtask
 
+  // -------------------------------------------------------------------------
+  // shootdown_latency: acknowledge bounds under a stream of lookups, and with
+  // one copy in each of several slices
+  // -------------------------------------------------------------------------
+
+  // The interface specification, Shootdowns: when nothing contends (no other
+  // maintenance, every core taking answers at once, at most one copy per
+  // slice) sd_ack_valid is high after edge 9 for INV_PAGE and after edge 8
+  // for BLOCK and REMOVE when no answer waits in the top as the last slice
+  // acknowledges, and three edges later when one does. Streams of lookups
+  // are not contention by that definition: they only keep answers waiting.
+  localparam int INV_PAGE_QUIET = 9;
+  localparam int BLOCK_QUIET = 8;
+  localparam int ANSWER_WAIT = 3;
+
+  function automatic int ack_edge(longint seq);
+    return int'(shootdowns[seq].ack_seen - shootdowns[seq].accepted - 1);
+  endfunction
+
+  // The acknowledge's edge, kept in worst when it is the largest so far.
+  function automatic void note_ack(longint seq, longint planned, string what, inout int worst);
+    if (shootdowns[seq].accepted != planned)
+      $display("NOTE %s: request taken at edge %0d, planned %0d", what, shootdowns[seq].accepted, planned);
+    if (shootdowns[seq].ack_seen != NEVER && ack_edge(seq) > worst) worst = ack_edge(seq);
+  endfunction
+
+  // the worst acknowledge of a sweep of trials against its bound
+  function automatic void check_worst(int worst, int bound, string what);
+    $display("NOTE %s: ack after edge %0d", what, worst);
+    if (worst > bound)
+      fail($sformatf("%s: sd_ack_valid high after edge %0d, expected after edge %0d at the latest", what, worst, bound));
+  endfunction
+
+  // Answers of the removed translation must all be taken before the
+  // acknowledge rises: a HIT with the old ppn taken at or after the edge that
+  // first shows sd_ack_valid high is too late (the scoreboard's live rule says
+  // the same for every answer).
+  function automatic void check_old_answers(longint tags [$], logic [PPN_W-1:0] old_ppn, longint seq, string what);
+    foreach (tags[t]) begin
+      if (!completed.exists(tags[t])) continue;
+      if (completed[tags[t]].response.status == STATUS_HIT && completed[tags[t]].response.ppn == old_ppn &&
+          completed[tags[t]].taken >= shootdowns[seq].ack_seen)
+        fail($sformatf("%s: HIT of the removed translation accepted at %0d taken at edge %0d, acknowledge seen at %0d",
+                       what, completed[tags[t]].lookup.accepted, completed[tags[t]].taken, shootdowns[seq].ack_seen));
+    end
+  endfunction
+
+  task automatic wait_tags(longint tags [$]);
+    completion_t completion;
+    foreach (tags[t]) begin
+      wait_lookup(tags[t], completion);
+      completed[tags[t]] = completion;
+    end
+  endtask
+
+  // Cores 0 to cores - 1 each keep one lookup presented in every cycle for
+  // length cycles, alternating between two pages, while the shootdown that
+  // was queued for this run is taken. Core 7 adds one lookup of probe at
+  // probe_at (when probe_at >= 0), whose tag is returned.
+  task automatic run_stream(int cores, logic [VPN_W-1:0] stream [2], logic [ASID_W-1:0] asid, int length,
+                            logic [VPN_W-1:0] probe, logic [ASID_W-1:0] probe_asid, logic [EID_W-1:0] probe_eid,
+                            int probe_at, output longint probe_tag);
+    int sent [CORES];
+    probe_tag = 0;
+    for (int c = 0; c < CORES; c++) sent[c] = 0;
+    for (int t = 0; t < length; t++) begin
+      for (int c = 0; c < cores; c++) begin
+        if (core_queue[c].size() < 2) begin
+          void'(issue(c, stream[(sent[c] + c) % 2], asid, 8'd0, 3'b001, 1'b0, 0));
+          sent[c]++;
+        end
+      end
+      if (t == probe_at) probe_tag = issue(7, probe, probe_asid, probe_eid, 3'b001, 1'b0, 0);
+      step(1);
+    end
+  endtask
+
+  // Two pages of bank 0 (sets 200 and 201 of slice 0, sub-bank 0) for the
+  // stream, cached.
+  task automatic cache_stream_pages(logic [ASID_W-1:0] asid, output logic [VPN_W-1:0] stream [2]);
+    completion_t completion;
+    for (int p = 0; p < 2; p++) begin
+      stream[p] = small_vpn(0, 200 + p);
+      map_small(asid, stream[p], random_ppn(1'b0), 5'b00011, 1'b0);
+      lookup(0, stream[p], asid, 8'd0, completion);
+      expect_status(completion, STATUS_HIT, "stream page");
+    end
+  endtask
+
+  // Core 7 holds rsp_ready low from edge 2 to edge 15 of the shootdown
+  // planned at edge planned, so that an answer of the removed translation
+  // waits in its buffer past the edge at which an acknowledge would rise if
+  // nothing waited. The acknowledge must then wait for it (the interface
+  // specification, Requests that meet); no bound applies.
+  function automatic void hold_probe_answers(bit hold, longint planned);
+    rsp_hold_from[7] = hold ? planned + 2 : 0;
+    rsp_hold_until[7] = hold ? planned + 16 : 0;
+  endfunction
+
+  // INV_PAGE of a cached page, taken 20 cycles into a stream of
+  // lookups from cores 0 to cores - 1 to bank 0. With probe_at >= 0, core 7
+  // also looks the page up once, probe_at cycles into the stream, and holds
+  // its answers when hold is set. With isolated > 0 there is no stream, and
+  // cores 0 to isolated - 1 each look up a stream page isolated_at cycles
+  // before the request is taken.
+  task automatic inv_page_trial(int cores, logic [VPN_W-1:0] stream [2], logic [VPN_W-1:0] page, int probe_at, bit hold,
+                                int isolated, int isolated_at, string what, inout int worst);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [PPN_W-1:0] old_ppn;
+    longint tags [$];
+    longint probe_tag;
+    longint seq;
+    longint planned;
+    string trial;
+
+    asid = 16'h0A11;
+    lookup(7, page, asid, 8'd0, completion);
+    old_ppn = versions[current_valid(page_key(1'b0, 1'b0, asid, page))].ppn;
+    expect_hit(completion, old_ppn, "page to invalidate");
+    wait_idle(200);
+    planned = cycle + 20;
+    seq = send_shootdown(SD_INV_PAGE, 8'd0, asid, page, 1, 20);
+    remap(page_key(1'b0, 1'b0, asid, page), 1'b1, 5'b00011, random_ppn(1'b0), seq);
+    hold_probe_answers(hold, planned);
+    if (isolated > 0) begin
+      for (int c = 0; c < isolated; c++) tags.push_back(issue(c, stream[c % 2], 16'h0A10, 8'd0, 3'b001, 1'b0, 20 - isolated_at));
+      trial = $sformatf("%s, %0d lookups %0d cycles before the request", what, isolated, isolated_at);
+    end else begin
+      run_stream(cores, stream, 16'h0A10, 48, page, asid, 8'd0, probe_at, probe_tag);
+      if (probe_tag != 0) tags.push_back(probe_tag);
+      trial = $sformatf("%s, %0d cores, page in bank %0d%s", what, cores, bank_of(page),
+                        (probe_at >= 0) ? $sformatf(", lookup of the page at stream cycle %0d", probe_at) : "");
+    end
+    wait_shootdown(seq);
+    wait_tags(tags);
+    hold_probe_answers(1'b0, 0);
+    check_old_answers(tags, old_ppn, seq, trial);
+    foreach (tags[t]) completed.delete(tags[t]);
+    note_ack(seq, planned, trial, worst);
+    $display("NOTE %s: ack after edge %0d", trial, ack_edge(seq));
+    wait_idle(1000);
+  endtask
+
+  // copies enclave pages of one new frame, one in sub-bank 1 of each of the
+  // slices first_slice, first_slice + 1, ..., cached from cores 4 to 7
+  task automatic cache_frame(int first_slice, int copies, int set, logic [ASID_W-1:0] asid,
+                             output logic [VPN_W-1:0] pages [SLICES], output logic [PPN_W-1:0] ppn);
+    completion_t completion;
+    longint tags [$];
+    ppn = random_ppn(1'b0);
+    for (int k = 0; k < copies; k++) begin
+      pages[k] = small_vpn(2 * ((first_slice + k) % SLICES) + 1, set);
+      map_small(asid, pages[k], ppn, 5'b00011, 1'b1);
+      tags.push_back(issue(4 + k, pages[k], asid, 8'd5, 3'b001, 1'b0, 0));
+    end
+    foreach (tags[t]) begin
+      wait_lookup(tags[t], completion);
+      expect_hit(completion, ppn, "enclave page of the frame to block");
+    end
+    // the fills' reverse inserts are done well within this, so that no fill
+    // of the frame is in flight
+    step(40);
+    wait_idle(200);
+  endtask
+
+  // BLOCK or REMOVE of a frame with one copy in each of copies slices. A
+  // BLOCK retires the pages' mappings at its acknowledge; a REMOVE leaves
+  // them, so they walk again afterwards.
+  function automatic longint send_block(logic [3:0] op, logic [ASID_W-1:0] asid, logic [VPN_W-1:0] pages [SLICES],
+                                        int copies, logic [PPN_W-1:0] ppn, int delay);
+    longint seq;
+    seq = send_shootdown(op, 8'd0, 16'd0, 36'(ppn), copies, delay);
+    if (op == SD_BLOCK)
+      for (int k = 0; k < copies; k++) remap(page_key(1'b0, 1'b0, asid, pages[k]), 1'b0, '0, '0, seq);
+    return seq;
+  endfunction
+
+  // BLOCK of a frame with copies in slices 1 to copies, 20 cycles
+  // into the stream. With probe_at >= 0, core 7 also looks the first copy up,
+  // and holds its answers when hold is set.
+  task automatic block_stream_trial(int cores, int copies, logic [VPN_W-1:0] stream [2], int set, int probe_at, bit hold,
+                                    string what, inout int worst);
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] pages [SLICES];
+    logic [PPN_W-1:0] ppn;
+    longint tags [$];
+    longint probe_tag;
+    longint seq;
+    longint planned;
+    string trial;
+
+    asid = 16'h0A12;
+    cache_frame(1, copies, set, asid, pages, ppn);
+    planned = cycle + 20;
+    seq = send_block(SD_BLOCK, asid, pages, copies, ppn, 20);
+    hold_probe_answers(hold, planned);
+    run_stream(cores, stream, 16'h0A10, 48, pages[0], asid, 8'd5, probe_at, probe_tag);
+    if (probe_tag != 0) tags.push_back(probe_tag);
+    trial = $sformatf("%s, %0d cores, %0d copies%s", what, cores, copies,
+                      (probe_at >= 0) ? $sformatf(", lookup of a copy at stream cycle %0d", probe_at) : "");
+    wait_shootdown(seq);
+    wait_tags(tags);
+    hold_probe_answers(1'b0, 0);
+    check_old_answers(tags, ppn, seq, trial);
+    foreach (tags[t]) completed.delete(tags[t]);
+    note_ack(seq, planned, trial, worst);
+    $display("NOTE %s: ack after edge %0d", trial, ack_edge(seq));
+    wait_idle(1000);
+  endtask
+
+  // BLOCK or REMOVE of a frame with one copy in each of slices 0
+  // to copies - 1, nothing else running. With answer_at >= 0, core 3 looks up
+  // a cached page of bank 6 answer_at cycles before the request is taken, so
+  // that its answer can still wait in the top as the last slice acknowledges.
+  task automatic block_copies_trial(logic [3:0] op, int copies, int set, logic [VPN_W-1:0] other, int answer_at,
+                                    string what, inout int worst);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] pages [SLICES];
+    logic [PPN_W-1:0] ppn;
+    longint tag;
+    longint seq;
+    longint planned;
+    string trial;
+
+    asid = 16'h0A13;
+    cache_frame(0, copies, set, asid, pages, ppn);
+    planned = cycle + 16;
+    seq = send_block(op, asid, pages, copies, ppn, 16);
+    tag = (answer_at >= 0) ? issue(3, other, 16'h0A10, 8'd0, 3'b001, 1'b0, 16 - answer_at) : 0;
+    if (tag != 0) wait_lookup(tag, completion);
+    wait_shootdown(seq);
+    trial = (answer_at >= 0) ? $sformatf("%s, %0d copies, lookup %0d cycles before the request", what, copies, answer_at)
+                             : $sformatf("%s, %0d copies, nothing else running", what, copies);
+    note_ack(seq, planned, trial, worst);
+    if (answer_at >= 0) $display("NOTE %s: ack after edge %0d", trial, ack_edge(seq));
+    wait_idle(1000);
+  endtask
+
+  task automatic test_shootdown_latency();
+    completion_t completion;
+    logic [VPN_W-1:0] stream [2];
+    logic [VPN_W-1:0] pages [BANKS];
+    logic [VPN_W-1:0] other;
+    int worst;
+    int held;
+    int set;
+    string name;
+
+    cache_stream_pages(16'h0A10, stream);
+    other = small_vpn(6, 90);
+    map_small(16'h0A10, other, random_ppn(1'b0), 5'b00011, 1'b0);
+    lookup(3, other, 16'h0A10, 8'd0, completion);
+    for (int b = 1; b < BANKS; b++) begin
+      pages[b] = small_vpn(b, 57);
+      map_small(16'h0A11, pages[b], random_ppn(1'b0), 5'b00011, 1'b0);
+    end
+
+    // INV_PAGE under a stream of 1 to 8 cores (the page in banks 1 to
+    // 7 in turn), then with one lookup of the page at each cycle around the
+    // request, then 1 to 3 isolated lookups without a stream. Last, the
+    // lookup of the page again with its core holding the answer, where only
+    // the rule that no old answer is taken after the acknowledge applies.
+    worst = -1;
+    for (int cores = 1; cores <= CORES; cores++)
+      inv_page_trial(cores, stream, pages[1 + (cores + 1) % 7], -1, 1'b0, 0, 0, "shootdown_latency INV_PAGE under stream",
+                     worst);
+    check_worst(worst, INV_PAGE_QUIET + ANSWER_WAIT, "shootdown_latency INV_PAGE under stream (worst of 1 to 8 cores)");
+    worst = -1;
+    for (int probe_at = 6; probe_at <= 24; probe_at++)
+      inv_page_trial(1 + probe_at % 4, stream, pages[3], probe_at, 1'b0, 0, 0,
+                     "shootdown_latency INV_PAGE under stream with a lookup of the page", worst);
+    check_worst(worst, INV_PAGE_QUIET + ANSWER_WAIT,
+                "shootdown_latency INV_PAGE under stream with a lookup of the page (worst of its cycles)");
+    worst = -1;
+    for (int isolated = 1; isolated <= 3; isolated++)
+      for (int isolated_at = 0; isolated_at <= 8; isolated_at++)
+        inv_page_trial(0, stream, pages[3], -1, 1'b0, isolated, isolated_at, "shootdown_latency INV_PAGE", worst);
+    check_worst(worst, INV_PAGE_QUIET + ANSWER_WAIT,
+                "shootdown_latency INV_PAGE with 1 to 3 isolated lookups (worst of their cycles)");
+    held = -1;
+    for (int probe_at = 10; probe_at <= 20; probe_at++)
+      inv_page_trial(1 + probe_at % 4, stream, pages[3], probe_at, 1'b1, 0, 0,
+                     "shootdown_latency INV_PAGE under stream with a held lookup of the page", held);
+
+    // BLOCK under the same stream, one copy in one slice and in two
+    set = 0;
+    for (int copies = 1; copies <= 2; copies++) begin
+      worst = -1;
+      for (int cores = 1; cores <= CORES; cores++) begin
+        block_stream_trial(cores, copies, stream, set, -1, 1'b0, "shootdown_latency BLOCK under stream", worst);
+        set++;
+      end
+      check_worst(worst, BLOCK_QUIET + ANSWER_WAIT,
+                  $sformatf("shootdown_latency BLOCK under stream, %0d copies (worst of 1 to 8 cores)", copies));
+    end
+    worst = -1;
+    for (int probe_at = 6; probe_at <= 24; probe_at++) begin
+      block_stream_trial(1 + probe_at % 4, 1 + probe_at % 2, stream, set, probe_at, 1'b0,
+                         "shootdown_latency BLOCK under stream with a lookup of a copy", worst);
+      set++;
+    end
+    check_worst(worst, BLOCK_QUIET + ANSWER_WAIT,
+                "shootdown_latency BLOCK under stream with a lookup of a copy (worst of its cycles)");
+    for (int probe_at = 10; probe_at <= 20; probe_at++) begin
+      block_stream_trial(1 + probe_at % 4, 1 + probe_at % 2, stream, set, probe_at, 1'b1,
+                         "shootdown_latency BLOCK under stream with a held lookup of a copy", held);
+      set++;
+    end
+    $display("NOTE shootdown_latency with a held answer of the removed translation (no bound): ack after edge %0d", held);
+
+    // BLOCK and REMOVE with one copy in each of 1 to 4 slices, nothing else
+    // running, then with one answer that may wait in the top
+    for (int op = 0; op < 2; op++) begin
+      if (op == 0) name = "shootdown_latency BLOCK";
+      else name = "shootdown_latency REMOVE";
+      for (int copies = 1; copies <= SLICES; copies++) begin
+        worst = -1;
+        block_copies_trial((op == 0) ? SD_BLOCK : SD_REMOVE, copies, set, other, -1, name, worst);
+        set++;
+        check_worst(worst, BLOCK_QUIET, $sformatf("%s, %0d copies, nothing else running", name, copies));
+        worst = -1;
+        for (int answer_at = 0; answer_at <= 8; answer_at++) begin
+          block_copies_trial((op == 0) ? SD_BLOCK : SD_REMOVE, copies, set, other, answer_at, name, worst);
+          set++;
+        end
+        check_worst(worst, BLOCK_QUIET + ANSWER_WAIT,
+                    $sformatf("%s, %0d copies, with an answer waiting (worst of its lookup's cycles)", name, copies));
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // plru_fill: a hit's pseudo-LRU update against a fill of another set
+  // -------------------------------------------------------------------------
+
+  // The design specification, Replacement: every lookup answered HIT or FAULT
+  // from a 4 KB entry and every 4 KB fill that writes a way updates the bits.
+  // Four fills leave the bits of set S at 000 (victim way 0). A hit of way 0
+  // at edge t sets b0 = 1 and b1 = 1, so the next victim is way 2 + b2 = 2.
+  // Fills of burst other sets of the same sub-bank are taken at the walker
+  // port at consecutive edges, the last at edge t + offset (a burst queues in
+  // the sequencer), and the fifth page of S must then replace way 2.
+  task automatic plru_trial(int bank, int set, int burst, int offset);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] pages [5];
+    logic [VPN_W-1:0] others [$];
+    longint other_tags [$];
+    longint tag;
+    longint base;
+    longint last_fill;
+    int order [4] = '{1, 3, 0, 2};
+    int replaced;
+    int walks_before;
+
+    asid = 16'h0B31;
+    for (int k = 0; k < 5; k++) begin
+      pages[k] = small_vpn(bank, set);
+      map_small(asid, pages[k], random_ppn(1'b0), 5'b00011, 1'b0);
+    end
+    for (int k = 0; k < burst; k++) begin
+      others.push_back(small_vpn(bank, (set + 1 + k) % SETS));
+      map_small(asid, others[k], random_ppn(1'b0), 5'b00011, 1'b0);
+    end
+
+    // ways 0 to 3 in order
+    for (int k = 0; k < 4; k++) begin
+      lookup(0, pages[k], asid, 8'd0, completion);
+      expect_status(completion, STATUS_HIT, "page filled into its way");
+    end
+    walk_manual = 1'b1;
+    foreach (others[k]) other_tags.push_back(issue(1 + k % 7, others[k], asid, 8'd0, 3'b001, 1'b0, 0));
+    foreach (others[k]) wait_walk(others[k]);
+    walk_manual = 1'b0;
+    wait_idle_but_walks(200);
+
+    // the hit at edge base, the other sets' fills up to edge base + offset
+    base = cycle + 12;
+    tag = issue(0, pages[0], asid, 8'd0, 3'b001, 1'b0, 12);
+    foreach (others[k]) release_walks(others[k], base + offset - (burst - 1) + k);
+    wait_lookup(tag, completion);
+    expect_status(completion, STATUS_HIT, "hit of way 0");
+    foreach (other_tags[k]) begin
+      completion_t other_completion;
+      wait_lookup(other_tags[k], other_completion);
+      expect_status(other_completion, STATUS_HIT, "fill of another set");
+    end
+    last_fill = fill_edge_by_vpn[longint'(others[burst - 1])];
+    if (completion.lookup.accepted != base || (burst == 1 && last_fill != base + offset))
+      $display("NOTE plru_fill offset %0d: hit accepted at %0d, fill taken at %0d, planned %0d and %0d", offset,
+               completion.lookup.accepted, last_fill, base, base + offset);
+    wait_idle(200);
+
+    // fifth page, then the first of the four that walks again names its way
+    lookup(0, pages[4], asid, 8'd0, completion);
+    expect_status(completion, STATUS_HIT, "fifth page of the set");
+    wait_idle(200);
+    replaced = -1;
+    foreach (order[n]) begin
+      if (replaced >= 0) break;
+      walks_before = walks_of(pages[order[n]]);
+      lookup(0, pages[order[n]], asid, 8'd0, completion);
+      expect_status(completion, STATUS_HIT, "page of the set after the fifth fill");
+      if (walks_of(pages[order[n]]) != walks_before) replaced = order[n];
+    end
+    $display("NOTE plru_fill bank %0d, %0d fills, the last taken at hit + %0d: fifth page replaced way %0d", bank, burst,
+             last_fill - base, replaced);
+    if (replaced != 2)
+      fail({$sformatf("plru_fill: hit of way 0 of bank %0d set %0d at edge %0d, %0d fills of other sets", bank, set, base, burst),
+            $sformatf(" the last at edge %0d: the fifth page replaced way %0d, expected way 2", last_fill, replaced)});
+    wait_idle(200);
+  endtask
+
+  // wait_idle that lets held walks wait
+  task automatic wait_idle_but_walks(int limit);
+    longint deadline;
+    bit idle;
+    deadline = cycle + limit;
+    do begin
+      idle = 1'b1;
+      for (int c = 0; c < CORES; c++) if (core_queue[c].size() > 0) idle = 1'b0;
+      foreach (outstanding[k]) if (!walk_waiting(outstanding[k].request.vpn)) idle = 1'b0;
+      if (shootdown_next < shootdowns.size() || shootdown_active.size() > 0 || axi_busy || axi_queue.size() > 0) idle = 1'b0;
+      if (!idle) step(1);
+    end while (!idle && cycle < deadline);
+    if (!idle) fail($sformatf("block not idle after %0d cycles", limit));
+    step(4);
+  endtask
+
+  task automatic test_plru_fill();
+    for (int offset = -4; offset <= 4; offset++) plru_trial(5, 100 + 2 * (offset + 4), 1, offset);
+    for (int offset = -4; offset <= 4; offset++) plru_trial(2, 120 + 2 * (offset + 4), 1, offset);
+    for (int offset = -4; offset <= 8; offset++) plru_trial(6, 20 + 8 * (offset + 4), 6, offset);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // inject_hold: an injection taken by a fill that waits behind a sweep
+  // -------------------------------------------------------------------------
+
+  // The interface specification, Error injection: bit i of the mask is XORed
+  // into bit i of at most one word as it is written, and writes to the mask
+  // take effect once inject_armed is 0; its section s_axi_aresetn: an
+  // injection that a fill had already taken before a0 still happens. The fill
+  // of V is taken ten cycles into an INV_ASID of an unrelated ASID and waits
+  // in its slice behind the sweep. Then either the AXI domain is reset, which
+  // clears the mask register, or software polls STATUS until inject_armed
+  // reads 0 and writes a two-bit mask for its next test. The word of V must
+  // carry the armed mask alone: one tag bit gives a corrected HIT and one
+  // data bit a parity ERROR, where a cleared mask would give a plain HIT and
+  // the later two-bit mask ERROR (tag) or a HIT with a flipped ppn (data).
+  task automatic inject_hold_trial(logic [1:0] target, bit reset_axi, int bank, int set, int reset_at);
+    completion_t completion;
+    logic [ASID_W-1:0] asid;
+    logic [VPN_W-1:0] vpn;
+    logic [PPN_W-1:0] ppn;
+    logic [63:0] armed;
+    logic [63:0] later;
+    logic [AXI_DATA_W-1:0] status;
+    longint tag;
+    longint seq;
+    longint fill_edge;
+    longint limit;
+    string what;
+
+    if (target == TARGET_TAG) what = "inject_hold tag word, ";
+    else what = "inject_hold data word, ";
+    if (reset_axi) what = {what, "s_axi_aresetn while the fill waits"};
+    else what = {what, "mask written after inject_armed reads 0"};
+    asid = 16'h0001;
+    armed = (target == TARGET_TAG) ? 64'h1 << 12 : 64'h1 << 5;
+    later = (target == TARGET_TAG) ? 64'h3 << 40 : 64'h3 << 2;
+    vpn = small_vpn(bank, set);
+    ppn = random_ppn(1'b0);
+    map_small(asid, vpn, ppn, 5'b00011, 1'b0);
+    if (target == TARGET_TAG) corrected_allowed[bank * 256 + set] = 1'b1;
+    else error_page[longint'(vpn)] = 1'b1;
+
+    arm_injection(target, armed);
+    expect_register(REG_STATUS, 32'h3, "armed");
+    walk_manual = 1'b1;
+    tag = issue(0, vpn, asid, 8'd0, 3'b001, 1'b0, 0);
+    wait_walk(vpn);
+    walk_manual = 1'b0;
+
+    // the fill is taken during the sweep of ASID 77
+    seq = send_shootdown(SD_INV_ASID, 8'd0, 16'd77, 36'd0, 0, 0);
+    limit = cycle + 200;
+    while (shootdowns[seq].accepted == NEVER && cycle < limit) step(1);
+    release_walks(vpn, shootdowns[seq].accepted + 10);
+    while (walk_waiting(vpn) && cycle < limit) step(1);
+    fill_edge = fill_edge_by_vpn.exists(longint'(vpn)) ? fill_edge_by_vpn[longint'(vpn)] : NEVER;
+    if (fill_edge == NEVER || shootdowns[seq].ack_seen != NEVER) fail($sformatf("%s: fill not taken during the sweep", what));
+
+    if (reset_axi) begin
+      while (cycle < fill_edge + reset_at) step(1);
+      wait_mark();
+      axi_reset_request = 3;
+      step(2);
+      while (!s_axi_aresetn) step(1);
+      step(4);
+      expect_register(REG_STATUS, 32'h1, "after s_axi_aresetn");
+    end else begin
+      status = 32'h3;
+      while (status[1] && cycle < fill_edge + 5000) read_register(REG_STATUS, status);
+      if (status[1]) fail($sformatf("%s: inject_armed still 1 after its fill", what));
+      $display("NOTE %s: inject_armed read 0 %0d cycles after the fill's transfer", what, cycle - fill_edge);
+      write_register(REG_INJECT_MASK_LOW, later[31:0]);
+      write_register(REG_INJECT_MASK_HIGH, later[63:32]);
+      expect_register(REG_INJECT_MASK_LOW, later[31:0], "mask written once inject_armed reads 0");
+      expect_register(REG_INJECT_MASK_HIGH, later[63:32], "mask written once inject_armed reads 0");
+    end
+    if (shootdowns[seq].ack_seen != NEVER) fail($sformatf("%s: the sweep ended before the mask was changed", what));
+
+    wait_shootdown(seq);
+    wait_lookup(tag, completion);
+    expect_hit(completion, ppn, $sformatf("%s: answer of the fill", what));
+    step(8);
+    lookup(0, vpn, asid, 8'd0, completion);
+    if (target == TARGET_TAG) begin
+      if (completion.response.status != STATUS_HIT || completion.response.ppn != ppn || !completion.response.corrected)
+        fail($sformatf("%s: lookup after the sweep answered %s ppn %h corrected %b, expected HIT ppn %h corrected 1",
+                       what, status_name(completion.response.status), completion.response.ppn,
+                       completion.response.corrected, ppn));
+    end else if (completion.response.status != STATUS_ERROR) begin
+      fail($sformatf("%s: lookup after the sweep answered %s ppn %h, expected ERROR from the armed data bit (ppn %h)",
+                     what, status_name(completion.response.status), completion.response.ppn, ppn));
+    end
+    $display("NOTE %s: %s corrected %b after the sweep", what, status_name(completion.response.status),
+             completion.response.corrected);
+    write_register(REG_INJECT_MASK_LOW, 32'h0);
+    write_register(REG_INJECT_MASK_HIGH, 32'h0);
+    wait_idle(500);
+  endtask
+
+  task automatic test_inject_hold();
+    for (int target = 0; target < 2; target++) begin
+      for (int reset_axi = 1; reset_axi >= 0; reset_axi--) begin
+        if (target != 0 || reset_axi != 1) start_block();
+        inject_hold_trial(target[1:0], reset_axi[0], 2 + 2 * target + reset_axi, 60 + 10 * target + reset_axi,
+                          reset_axi ? 20 + 40 * target : 0);
+      end
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3723,7 +4269,11 @@ module stlb_tb;
     case (test_name)
       "workload": test_workload();
       "hashed": test_hashed();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        start_block();
+        test_shootdown_latency();
+      end
       "race_invalidate": test_race_invalidate();
       "race_block": test_race_block();
       "race_merge": test_race_merge();
@@ -3734,9 +4284,18 @@ module stlb_tb;
         test_replacement();
         start_block();
         large_page_pointer();
+        start_block();
+        test_plru_fill();
       end
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        start_block();
+        test_inject_hold();
+      end
       "large_pointer": large_page_pointer();
+      "shootdown_latency": test_shootdown_latency();
+      "plru_fill": test_plru_fill();
+      "inject_hold": test_inject_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_and_finish();
