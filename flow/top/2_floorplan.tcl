@@ -363,25 +363,31 @@ for {set group 0} {$group < 16 / $group_ways} {incr group} {
   puts "floorplan: reverse_group$group guide [format %.1f $middle] um, [llength $members] registers"
 }
 
-# East copies of the maintenance channel
-# The registers that feed only the east slices' maintenance inputs stand
-# between those slices' pins at the east end of the band. Placed by the
-# sequencer at the west end, their run alone took up to 553 ps of the 450 ps
-# that the slice leaves the top (flat timing of top_route_24).
-set east_pattern {^u_(sequencer\.maint_data_east|registers\.inject_mask_east)\[|^u_sequencer\.maint_valid\[[13]\]}
+# East slices' maintenance registers
+# The command registers of the east slices and the mask copies that feed only
+# their injection inputs stand between those slices' pins at the east end of
+# the band. Placed by the sequencer at the west end, their run alone took up
+# to 553 ps of the 450 ps that the slice leaves the top (flat timing of
+# top_route_24). The first registers of the east slices' events stand there
+# too, since from the register file the event pin of u_slice3 took 578.7 ps
+# of its 550 ps (top_route_27a).
+set east_pattern {^u_(registers\.(inject|fill)_mask_east\[|registers\.(corrected|uncorrectable)_seen\[[2367]\]|sequencer\.maint_valid\[[13]\])}
 set region [odb::dbRegion_create [ord::get_db_block] east_maintenance]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [ord::microns_to_dbu 372.0] [ord::microns_to_dbu [expr {$band_bottom + 24.0}]] \
   [ord::microns_to_dbu 396.0] [ord::microns_to_dbu [expr {$band_top - 24.0}]]
 set members 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp $east_pattern [string map {\\ {}} [$inst getName]]]} {
+  set name [string map {\\ {}} [$inst getName]]
+  # the command registers are one flat word of 64 bits a slice
+  set east_command [expr {[regexp {^u_sequencer\.maint_data\[(\d+)\]} $name -> bit] && ($bit / 64) % 2 == 1}]
+  if {$east_command || [regexp $east_pattern $name]} {
     $region addInst $inst
     incr members
   }
 }
-if {$members != 2 * 64 + 2} {
-  error "floorplan: east_maintenance guide found $members registers, expected 130"
+if {$members != 4 * 64 + 2 + 8} {
+  error "floorplan: east_maintenance guide found $members registers, expected 266"
 }
 puts "floorplan: east_maintenance guide 372.0-396.0 um, $members registers"
 
