@@ -430,6 +430,10 @@ is XORed into bit ``i`` of at most one word as it is written, after which
   injected. When it writes nothing, because its miss entry was marked by an
   invalidation or an entry already matched, no word is injected and the
   injection is used up all the same. A 2 MB fill is never injected.
+* The fill takes the mask as it stands when the fill takes the injection.
+  Later writes to the mask and ``s_axi_aresetn`` do not change what it
+  writes. Until that fill is written, no other fill takes an injection, so an
+  injection armed meanwhile goes to a later fill.
 * The reverse target takes the next word written into the reverse index by an
   enclave fill.
 
@@ -607,11 +611,11 @@ goes to a register within the slice.
    ``walk_ready``           in   1      the top takes it
    ``walk_data``            out  65     subbank [64], entry [63:60], eid [59:52], asid [51:36], vpn [35:0]
    ``maint_valid``          in   1      command for this slice
-   ``maint_data``           in   64     op [63:60] and payload [59:0], one bus shared by all slices
+   ``maint_data``           in   64     op [63:60] and payload [59:0], a command register for each slice
    ``report_valid``         out  1      report
    ``report_ready``         in   1      the sequencer takes it
    ``report_data``          out  47     report, layout below
-   ``inject_mask``          in   64     injection mask, stable while armed
+   ``inject_mask``          in   64     injection mask, held from an injected fill's command until its acknowledge
    ``event_corrected``      out  2      bit b: one-cycle pulse per answer of sub-bank b with corrected set
    ``event_uncorrectable``  out  2      bit b: one-cycle pulse per answer of sub-bank b with status ERROR
    ``init_done``            out  1      the reset sweep has ended

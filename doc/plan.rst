@@ -159,7 +159,9 @@ from its fills. The victim is way ``b1`` when ``b0 = 0`` and way ``2 + b2``
 when ``b0 = 1``. A way whose tag word is uncorrectable counts as invalid. Every lookup answered HIT or FAULT from a 4 KB entry
 and every 4 KB fill that writes a way updates the bits: an access to way 0 or 1
 sets ``b0 = 1`` and ``b1 = (way == 0)``, an access to way 2 or 3 sets
-``b0 = 0`` and ``b2 = (way == 2)``.
+``b0 = 0`` and ``b2 = (way == 2)``. Both updates are written from the
+compare stage, which holds either a lookup or a probe, so the table's one
+write port never has a hit's update and a fill's in the same cycle.
 
 A 2 MB fill takes the lowest invalid entry of the array, or else the entry named
 by a 5-bit pointer that starts at 0 after reset and steps by one after each
@@ -326,6 +328,8 @@ Block and remove
 A block or remove names a physical page. The sequencer reads one reverse set,
 compares its 16 ways, removes the matching reverse entries and sends a
 location invalidation (``MAINT_INV_LOCATION``) to the forward location of each.
+The commands to different slices leave in the same cycle, from a command
+register for each slice, and a second copy in one slice follows a cycle later.
 The slice writes that way invalid without reading it, sends no removal report,
 and acknowledges two edges after the command enters. The block's ``removed``
 count is the number of reverse entries found. With one copy per slice the
@@ -391,7 +395,7 @@ table, where blocks still see it, and the sequencer sends ``MAINT_INV_LOCATION``
 for it as soon as the victim's slice has a credit. The table entry is freed when
 that command is acknowledged. The report path therefore never waits for a
 credit, which could otherwise wait for an acknowledge behind the write report
-on the same channel. On the shared maintenance bus shootdown commands go
+on the same channel. On the maintenance channels shootdown commands go
 first, victims next and fills last.
 
 The engine reads all 16 ways of a set at one edge, compares them at the next
@@ -466,8 +470,12 @@ the slice output register.
    count as writes here.
 #. When every slice has acknowledged a shootdown's commands, the sequencer
    checks whether any answer was waiting in the top's response queues and core
-   response buffers in the cycle before. If one was, it marks every answer then
-   waiting and holds the acknowledge until the marked answers have been taken.
+   response buffers in the cycle before. If one was, it marks the answers that
+   were waiting in that cycle and holds the acknowledge until they have been
+   taken. Every answer carries its age in the top, counted in edges up to
+   three, and the strobe, which reaches the queues two edges after that cycle,
+   marks the answers that are at least three edges old. Answers that entered the top
+   later left their slice after the writes, so rule 5 covers them.
    These include every answer that left a slice before the writes, because
    the last slice report reaches the sequencer at least one cycle after such
    an answer has entered the top. The waiting and marked flags come from
@@ -645,14 +653,19 @@ sides:
 * Answers, one valid per sub-bank with no ready. The top guarantees room by
   its 16 credits per sub-bank.
 * Walk requests, valid/ready, one per slice.
-* Maintenance: one 64-bit command bus shared by all four slices, with one valid
-  per slice. A slice always takes a command into its 4-entry FIFO, and the
+* Maintenance: a 64-bit command word and a valid for each slice, from a
+  command register of its own in the sequencer. A slice always takes a command into its 4-entry FIFO, and the
   sequencer keeps at most 4 commands per slice without their acknowledge. The
   reports come back in order on a valid/ready channel.
 
-The error-injection mask is one 64-bit value from the register file to all
-four slices; the east slices take it from a copy of the register, loaded in
-the same cycle and placed beside their pins. The slice also sends its correction and error events and its
+The error-injection mask reaches the slices from a 64-bit copy on the ``clk``
+side of the register file. The copy follows the mask register while no
+injected fill is on its way, and from the edge at which a fill takes the
+injection it holds until that fill is acknowledged, because its slice may
+write the word thousands of cycles later, behind a sweep. The sequencer gives
+no injection to another fill meanwhile. The east slices take the mask from a
+second pair of registers, loaded in the same cycles and placed beside their
+pins. The slice also sends its correction and error events and its
 ``init_done``.
 
 Floorplan
@@ -879,6 +892,16 @@ of release 1.4 put 49.9 mW of the top's 104.4 mW and 53.1 mW of each slice's
 enabled or not. Every memory's clock now passes a clock gate enabled by its
 chip enable (section Memory clock gates, record top_power_02). The ports, the
 pins and the outline are unchanged.
+
+Three faults that directed tests showed at the top's ports were mended after
+that (record top_signoff_11). A shootdown marks only the answers that waited
+before its last slice acknowledge (section Races, rule 6), and a block sends
+its location invalidations to all slices in one cycle (section Block and
+remove). A hit updates the pseudo-LRU bits from the compare stage, as a fill
+does, so that the two never meet on the write port (section Replacement), and
+the injection mask is held until the injected fill
+is written (section Slice ports). The slice's ports and pins and the outline
+are unchanged.
 
 Band tracks
 ~~~~~~~~~~~
@@ -1111,8 +1134,8 @@ The maintenance commands are the exception. The command decode from
 ``maint_valid`` and ``maint_data`` keep the first budget of 450 ps and the top
 must fit its side into it. From the sequencer at the west end the east
 slices' pins saw up to 533.6 ps (top_route_24). The top therefore keeps the
-east copies of the maintenance word and the two east valid bits, with an east
-copy of the injection mask, in a placement guide between the east slices'
+east slices' command registers and valid bits, with the east copies of the
+injection mask, in a placement guide between the east slices'
 pins (top_route_25), which brings the worst top side of the group to 312.6 ps,
 now in ``u_slice0``. ``report_ready`` and the injection masks need only 336
 and 352 ps inside the slice (slice_route_05b), so they have groups of their
