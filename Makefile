@@ -189,6 +189,10 @@ FORCE:
 
 # Continuous integration: function, the flow as far as it goes, and the checks on its results
 SIGNOFF ?= signoff
+# The top's sign-off on all cores ran out of the machine's 47 GB at 104,812
+# cells (its own process 13.5 GB beside a mutant's synthesis of 10.5 GB), so
+# it runs on four.
+SIGNOFF_TOP = $(SIGNOFF) run signoff/stlb_top.toml -j 4
 CI_LEVELS := slice top
 .PHONY: ci ci-function ci-flow ci-checks ci-model-tests \
   $(foreach level,$(CI_LEVELS),ci-early-$(level) ci-floorplan-$(level) ci-layout-$(level) ci-equivalence-$(level))
@@ -205,7 +209,7 @@ ci-model-tests:
 
 ci-function:
 	$(SIGNOFF) run signoff/stlb_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice_function
-	$(SIGNOFF) run signoff/stlb_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+	$(SIGNOFF_TOP) --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 ci-flow: slice slice-views top
 
@@ -323,7 +327,7 @@ signoff:
 	$(MAKE) slice slice-views || status=1; \
 	$(SIGNOFF) run signoff/stlb_slice.toml $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) top || status=1; \
-	$(SIGNOFF) run signoff/stlb_top.toml $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF_TOP) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k flat flat-bad-inputs $(FLAT_ROUTED) || status=1; \
 	$(MAKE) power-table || status=1; \
