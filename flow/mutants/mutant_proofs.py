@@ -332,7 +332,8 @@ def write_slice_wrapper(path, rules):
 def write_slice_sby(work, name, wrapper, sources):
     design = json.loads((ROOT / "designs" / "stlb_slice.json").read_text())
     files = [Path(f).name for f in design["files"]]
-    models = [m for m in MODELS if "fakeram" in m]
+    # The memories' clock gates are boxes like the memories, whose clocks they drive
+    models = [m for m in MODELS if "fakeram" in m or "ICGx1" in m]
     text = [
         "[options]", "mode bmc", "depth 2", "vcd off", "",
         "[engines]", "abc bmc3", "",
