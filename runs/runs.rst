@@ -12,105 +12,110 @@ the congestion report. Area is that of cells and macros, and utilization is
 that area over the core. The DRC count is that of the router's own check
 after detailed routing.
 
-================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
-Run               Level   Stage     WNS (ps)  TNS (ps)  Hold      Routing      DRC      Cells   Area (um2)  Util.
-================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
-slice_place_01a   slice   3_place   +25.1     0         -10.6     peak 112%    n/a      n/a     16,899      66%
-slice_place_01    slice   3_place   +21.7     0         -7.3      peak 113%    n/a      49,341  16,669      68%
-slice_place_02    slice   3_place   +27.4     0         -10.7     peak 109%    n/a      49,216  16,701      68%
-slice_place_03    slice   3_place   +20.5     0         -10.8     peak 109%    n/a      49,560  16,727      69%
-slice_place_04    slice   3_place   +20.8     0         -9.6      0 congested  n/a      49,844  16,733      69%
-slice_place_05    slice   3_place   +22.6     0         -10.2     0 congested  n/a      50,600  16,886      69%
-slice_place_06    slice   3_place   +15.9     0         -10.4     0 congested  n/a      50,633  16,889      69%
-slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n/a      50,959  16,911      69%
-slice_place_08    slice   3_place   +24.9     0         -2.0      0 congested  n/a      50,874  16,922      69%
-slice_route_01    slice   6_finish  +26.2     0         +10.7     0 congested  0        57,625  17,807      73%
-slice_route_02    slice   6_finish  +17.9     0         +9.6      0 congested  0        55,147  17,610      72%
-slice_power_01    slice   6_finish  +15.4     0         +9.8      0 congested  0        55,406  n/a         n/a
-slice_signoff_01  slice   6_finish  +13.7     0         +9.3      0 congested  0        55,123  17,555      72%
-slice_gatesim_01  slice   6_finish  n/a       n/a       n/a       n/a          n/a      55,123  n/a         n/a
-slice_route_03a   slice   6_finish  -39.5     -2,335    -13.9     n/a          0        55,110  17,600      72%
-slice_route_03b   slice   6_finish  +6.9      0         +10.5     0 congested  0        55,174  17,639      72%
-slice_route_03    slice   6_finish  -1.6      -1.6      +10.7     0 congested  0        55,290  17,619      72%
-slice_signoff_02  slice   6_finish  -1.6      -1.6      +10.7     0 congested  0        55,290  17,568      72%
-slice_route_04    slice   6_finish  -17.6     -502.0    +8.5      0 congested  0        55,293  17,619      72%
-slice_signoff_03  slice   6_finish  +19.5     0         +10.7     0 congested  0        55,293  17,619      72%
-slice_signoff_04  slice   6_finish  +19.5     0         +10.7     0 congested  0        55,293  17,619      72%
-slice_route_05a   slice   6_finish  -50.4     -825.9    +7.5      n/a          0        54,964  n/a         n/a
-slice_route_05b   slice   6_finish  -9.6      -17.3     +8.8      n/a          0        55,424  n/a         n/a
-slice_route_05    slice   6_finish  -17.8     -93.4     +6.1      n/a          0        55,500  n/a         72%
-slice_signoff_06  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
-slice_signoff_07  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
-slice_signoff_08  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500  n/a         72%
-slice_power_02a   slice   6_finish  -16.5     n/a       +6.5      n/a          0        57,275  n/a         n/a
-slice_power_02b   slice   6_finish  -36.7     -1,470.8  +2.8      n/a          0        57,640  n/a         n/a
-slice_power_02c   slice   6_finish  -8.2      -34.1     +11.0     n/a          0        57,883  n/a         n/a
-slice_power_02d   slice   6_finish  +12.5     0         +9.9      n/a          0        57,126  n/a         n/a
-slice_power_02e   slice   6_finish  +20.1     0         +9.6      n/a          0        56,264  n/a         n/a
-slice_power_02f   slice   6_finish  +1.1      0         +10.6     n/a          0        56,633  n/a         n/a
-slice_power_02g   slice   6_finish  +5.7      0         +9.6      n/a          0        55,889  n/a         n/a
-slice_power_02h   slice   6_finish  +25.1     0         +5.6      n/a          0        56,725  n/a         n/a
-slice_signoff_09  slice   6_finish  +18.8     0         +8.9      n/a          0        56,264  n/a         73%
-slice_signoff_10  slice   6_finish  +24.3     0         +9.1      n/a          0        56,725  n/a         73%
-top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a      n/a     116,443     85%
-top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a      n/a     116,554     85%
-top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a      n/a     118,264     86%
-top_place_03a     top     3_place   -267.8    -30,458   -9.9      peak 119%    n/a      n/a     118,078     86%
-top_place_03      top     3_place   -288.1    -21,022   -10.2     peak 118%    n/a      73,855  118,683     87%
-top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n/a      75,200  118,800     87%
-top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a      75,222  118,704     87%
-top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a      71,118  118,289     86%
-top_place_07      top     3_place   -210.4    -5,294    -3.8      0 congested  n/a      80,393  119,784     87%
-top_place_08      top     3_place   +113.1    0         -3.9      n/a          n/a      88,425  n/a         n/a
-top_place_09      top     3_place   -87.7     -401.8    -3.7      0 congested  n/a      84,732  120,348     88%
-top_place_10      top     3_place   +11.2     0         -3.8      0 congested  n/a      88,463  120,765     88%
-top_place_11      top     3_place   n/a       n/a       n/a       n/a          n/a      n/a     n/a         n/a
-top_route_01      top     5_route   -282.0    n/a       n/a       0 congested  230      n/a     n/a         n/a
-top_route_02      top     5_route   +23.9     0         +10.6     0 congested  258      n/a     n/a         n/a
-top_route_03      top     5_route   +11.5     0         +10.5     0 congested  255      n/a     n/a         n/a
-top_route_04      top     5_route   -96.4     n/a       n/a       overflow     n/a      n/a     n/a         n/a
-top_route_05      top     6_finish  -93.2     -1,235    +5.7      0 congested  0        88,172  121,086     88%
-top_route_06      top     6_finish  -12.2     -22.8     +7.6      n/a          24       96,008  122,420     89%
-top_route_07      top     5_route   -153.7    n/a       n/a       0 congested  stopped  n/a     n/a         n/a
-top_route_08      top     6_finish  -3.9      -3.9      +8.1      0 congested  11       96,693  122,376     89%
-top_clock_01      top     6_finish  -32.4     -1,345    +10.4     n/a          0        96,351  122,577     89%
-top_route_09      top     6_finish  -63.7     -616.0    +11.3     0 congested  0        95,225  122,072     89%
-top_route_10      top     5_route   n/a       n/a       n/a       0 congested  0        n/a     n/a         n/a
-top_route_11      top     5_route   -41.3     n/a       -3.0      0 congested  23       n/a     n/a         n/a
-top_route_12      top     5_route   n/a       n/a       n/a       0 congested  stopped  n/a     n/a         n/a
-top_route_13      top     5_route   n/a       n/a       n/a       0 congested  stopped  n/a     n/a         n/a
-top_route_14      top     6_finish  +14.3     0         +4.9      0 congested  0        92,852  122,019     89%
-top_route_15      top     6_finish  +46.1     0         +0.2      n/a          0        n/a     n/a         n/a
-top_route_16      top     5_route   n/a       n/a       n/a       overflow     stopped  n/a     n/a         n/a
-top_route_17      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777  122,591     89%
-top_route_18      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777  122,591     89%
-top_route_19      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777  122,591     89%
-top_signoff_03    top     6_finish  +32.1     0         +6.4      0 congested  0        97,777  122,591     89%
-top_route_20      top     6_finish  -27.7     -130.9    -4.6      overflow     14       93,919  122,194     89%
-top_route_21      top     6_finish  +31.4     0         -3.7      0 congested  1        n/a     n/a         n/a
-top_route_22      top     5_route   +26.2     0         -6.8      0 congested  36       n/a     n/a         n/a
-top_route_23      top     6_finish  +31.3     0         +5.0      0 congested  0        95,108  122,273     89%
-top_route_24      top     6_finish  +25.6     0         +5.1      0 congested  0        93,913  122,144     89%
-top_signoff_04    top     6_finish  +33.9     0         +6.5      0 congested  0        93,913  122,144     89%
-top_route_25a     top     6_finish  +43.7     0         +5.6      n/a          0        95,663  n/a         n/a
-top_route_25b     top     6_finish  +6.3      0         +5.0      n/a          0        94,612  n/a         n/a
-top_route_25      top     6_finish  +33.2     0         +4.6      n/a          0        95,180  n/a         n/a
-top_signoff_05    top     6_finish  +33.9     0         +6.5      0 congested  0        93,913  122,144     89%
-top_signoff_06    top     6_finish  +38.9     0         +5.6      n/a          0        95,180  n/a         n/a
-top_route_26a     top     5_route   n/a       n/a       n/a       n/a          150-180  n/a     n/a         n/a
-top_route_26b     top     5_route   n/a       n/a       n/a       n/a          2        n/a     n/a         n/a
-top_route_26c     top     5_route   n/a       n/a       n/a       n/a          106-118  n/a     n/a         n/a
-top_route_26      top     6_finish  +33.4     0         +4.4      n/a          0        95,398  n/a         n/a
-top_signoff_07    top     6_finish  +38.9     0         +5.6      n/a          0        95,180  n/a         n/a
-top_signoff_08    top     6_finish  +41.0     0         +5.4      n/a          0        95,398  n/a         n/a
-top_power_02b     top     6_finish  -0.5      -0.7      +5.2      n/a          0        98,486  n/a         n/a
-top_power_02d     top     6_finish  +5.9      0         +4.9      n/a          0        94,916  n/a         n/a
-top_power_02e     top     6_finish  +15.2     0         +5.1      n/a          0        93,386  n/a         n/a
-top_power_02g     top     6_finish  -31.0     -533.6    +4.9      n/a          0        94,291  n/a         n/a
-top_power_02h     top     6_finish  +37.2     0         +4.9      n/a          0        95,883  n/a         n/a
-top_signoff_09    top     6_finish  +24.0     0         +4.5      n/a          0        93,386  n/a         n/a
-top_signoff_10    top     6_finish  +36.7     0         +3.3      n/a          0        95,883  n/a         n/a
-================  ======  ========  ========  ========  ========  ===========  =======  ======  ==========  =====
+================  ======  ========  ========  ========  ========  ===========  =======  =======  ==========  =====
+Run               Level   Stage     WNS (ps)  TNS (ps)  Hold      Routing      DRC      Cells    Area (um2)  Util.
+================  ======  ========  ========  ========  ========  ===========  =======  =======  ==========  =====
+slice_place_01a   slice   3_place   +25.1     0         -10.6     peak 112%    n/a      n/a      16,899      66%
+slice_place_01    slice   3_place   +21.7     0         -7.3      peak 113%    n/a      49,341   16,669      68%
+slice_place_02    slice   3_place   +27.4     0         -10.7     peak 109%    n/a      49,216   16,701      68%
+slice_place_03    slice   3_place   +20.5     0         -10.8     peak 109%    n/a      49,560   16,727      69%
+slice_place_04    slice   3_place   +20.8     0         -9.6      0 congested  n/a      49,844   16,733      69%
+slice_place_05    slice   3_place   +22.6     0         -10.2     0 congested  n/a      50,600   16,886      69%
+slice_place_06    slice   3_place   +15.9     0         -10.4     0 congested  n/a      50,633   16,889      69%
+slice_place_07    slice   3_place   +14.5     0         -2.3      0 congested  n/a      50,959   16,911      69%
+slice_place_08    slice   3_place   +24.9     0         -2.0      0 congested  n/a      50,874   16,922      69%
+slice_route_01    slice   6_finish  +26.2     0         +10.7     0 congested  0        57,625   17,807      73%
+slice_route_02    slice   6_finish  +17.9     0         +9.6      0 congested  0        55,147   17,610      72%
+slice_power_01    slice   6_finish  +15.4     0         +9.8      0 congested  0        55,406   n/a         n/a
+slice_signoff_01  slice   6_finish  +13.7     0         +9.3      0 congested  0        55,123   17,555      72%
+slice_gatesim_01  slice   6_finish  n/a       n/a       n/a       n/a          n/a      55,123   n/a         n/a
+slice_route_03a   slice   6_finish  -39.5     -2,335    -13.9     n/a          0        55,110   17,600      72%
+slice_route_03b   slice   6_finish  +6.9      0         +10.5     0 congested  0        55,174   17,639      72%
+slice_route_03    slice   6_finish  -1.6      -1.6      +10.7     0 congested  0        55,290   17,619      72%
+slice_signoff_02  slice   6_finish  -1.6      -1.6      +10.7     0 congested  0        55,290   17,568      72%
+slice_route_04    slice   6_finish  -17.6     -502.0    +8.5      0 congested  0        55,293   17,619      72%
+slice_signoff_03  slice   6_finish  +19.5     0         +10.7     0 congested  0        55,293   17,619      72%
+slice_signoff_04  slice   6_finish  +19.5     0         +10.7     0 congested  0        55,293   17,619      72%
+slice_route_05a   slice   6_finish  -50.4     -825.9    +7.5      n/a          0        54,964   n/a         n/a
+slice_route_05b   slice   6_finish  -9.6      -17.3     +8.8      n/a          0        55,424   n/a         n/a
+slice_route_05    slice   6_finish  -17.8     -93.4     +6.1      n/a          0        55,500   n/a         72%
+slice_signoff_06  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500   n/a         72%
+slice_signoff_07  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500   n/a         72%
+slice_signoff_08  slice   6_finish  +11.7     0         +11.6     n/a          0        55,500   n/a         72%
+slice_power_02a   slice   6_finish  -16.5     n/a       +6.5      n/a          0        57,275   n/a         n/a
+slice_power_02b   slice   6_finish  -36.7     -1,470.8  +2.8      n/a          0        57,640   n/a         n/a
+slice_power_02c   slice   6_finish  -8.2      -34.1     +11.0     n/a          0        57,883   n/a         n/a
+slice_power_02d   slice   6_finish  +12.5     0         +9.9      n/a          0        57,126   n/a         n/a
+slice_power_02e   slice   6_finish  +20.1     0         +9.6      n/a          0        56,264   n/a         n/a
+slice_power_02f   slice   6_finish  +1.1      0         +10.6     n/a          0        56,633   n/a         n/a
+slice_power_02g   slice   6_finish  +5.7      0         +9.6      n/a          0        55,889   n/a         n/a
+slice_power_02h   slice   6_finish  +25.1     0         +5.6      n/a          0        56,725   n/a         n/a
+slice_signoff_09  slice   6_finish  +18.8     0         +8.9      n/a          0        56,264   n/a         73%
+slice_signoff_10  slice   6_finish  +24.3     0         +9.1      n/a          0        56,725   n/a         73%
+slice_route_27a   slice   6_finish  +1.0      0         +11.6     n/a          0        62,767   18,239      75%
+slice_route_27c   slice   6_finish  +8.0      0         +10.9     n/a          0        56,051   17,666      72%
+top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a      n/a      116,443     85%
+top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a      n/a      116,554     85%
+top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a      n/a      118,264     86%
+top_place_03a     top     3_place   -267.8    -30,458   -9.9      peak 119%    n/a      n/a      118,078     86%
+top_place_03      top     3_place   -288.1    -21,022   -10.2     peak 118%    n/a      73,855   118,683     87%
+top_place_04      top     3_place   -253.6    -13,205   -10.2     peak 118%    n/a      75,200   118,800     87%
+top_place_05      top     3_place   -290.7    -15,673   -0.1      0 congested  n/a      75,222   118,704     87%
+top_place_06      top     3_place   -249.8    -24,774   -1.8      0 congested  n/a      71,118   118,289     86%
+top_place_07      top     3_place   -210.4    -5,294    -3.8      0 congested  n/a      80,393   119,784     87%
+top_place_08      top     3_place   +113.1    0         -3.9      n/a          n/a      88,425   n/a         n/a
+top_place_09      top     3_place   -87.7     -401.8    -3.7      0 congested  n/a      84,732   120,348     88%
+top_place_10      top     3_place   +11.2     0         -3.8      0 congested  n/a      88,463   120,765     88%
+top_place_11      top     3_place   n/a       n/a       n/a       n/a          n/a      n/a      n/a         n/a
+top_route_01      top     5_route   -282.0    n/a       n/a       0 congested  230      n/a      n/a         n/a
+top_route_02      top     5_route   +23.9     0         +10.6     0 congested  258      n/a      n/a         n/a
+top_route_03      top     5_route   +11.5     0         +10.5     0 congested  255      n/a      n/a         n/a
+top_route_04      top     5_route   -96.4     n/a       n/a       overflow     n/a      n/a      n/a         n/a
+top_route_05      top     6_finish  -93.2     -1,235    +5.7      0 congested  0        88,172   121,086     88%
+top_route_06      top     6_finish  -12.2     -22.8     +7.6      n/a          24       96,008   122,420     89%
+top_route_07      top     5_route   -153.7    n/a       n/a       0 congested  stopped  n/a      n/a         n/a
+top_route_08      top     6_finish  -3.9      -3.9      +8.1      0 congested  11       96,693   122,376     89%
+top_clock_01      top     6_finish  -32.4     -1,345    +10.4     n/a          0        96,351   122,577     89%
+top_route_09      top     6_finish  -63.7     -616.0    +11.3     0 congested  0        95,225   122,072     89%
+top_route_10      top     5_route   n/a       n/a       n/a       0 congested  0        n/a      n/a         n/a
+top_route_11      top     5_route   -41.3     n/a       -3.0      0 congested  23       n/a      n/a         n/a
+top_route_12      top     5_route   n/a       n/a       n/a       0 congested  stopped  n/a      n/a         n/a
+top_route_13      top     5_route   n/a       n/a       n/a       0 congested  stopped  n/a      n/a         n/a
+top_route_14      top     6_finish  +14.3     0         +4.9      0 congested  0        92,852   122,019     89%
+top_route_15      top     6_finish  +46.1     0         +0.2      n/a          0        n/a      n/a         n/a
+top_route_16      top     5_route   n/a       n/a       n/a       overflow     stopped  n/a      n/a         n/a
+top_route_17      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777   122,591     89%
+top_route_18      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777   122,591     89%
+top_route_19      top     6_finish  +35.4     0         +5.0      0 congested  0        97,777   122,591     89%
+top_signoff_03    top     6_finish  +32.1     0         +6.4      0 congested  0        97,777   122,591     89%
+top_route_20      top     6_finish  -27.7     -130.9    -4.6      overflow     14       93,919   122,194     89%
+top_route_21      top     6_finish  +31.4     0         -3.7      0 congested  1        n/a      n/a         n/a
+top_route_22      top     5_route   +26.2     0         -6.8      0 congested  36       n/a      n/a         n/a
+top_route_23      top     6_finish  +31.3     0         +5.0      0 congested  0        95,108   122,273     89%
+top_route_24      top     6_finish  +25.6     0         +5.1      0 congested  0        93,913   122,144     89%
+top_signoff_04    top     6_finish  +33.9     0         +6.5      0 congested  0        93,913   122,144     89%
+top_route_25a     top     6_finish  +43.7     0         +5.6      n/a          0        95,663   n/a         n/a
+top_route_25b     top     6_finish  +6.3      0         +5.0      n/a          0        94,612   n/a         n/a
+top_route_25      top     6_finish  +33.2     0         +4.6      n/a          0        95,180   n/a         n/a
+top_signoff_05    top     6_finish  +33.9     0         +6.5      0 congested  0        93,913   122,144     89%
+top_signoff_06    top     6_finish  +38.9     0         +5.6      n/a          0        95,180   n/a         n/a
+top_route_26a     top     5_route   n/a       n/a       n/a       n/a          150-180  n/a      n/a         n/a
+top_route_26b     top     5_route   n/a       n/a       n/a       n/a          2        n/a      n/a         n/a
+top_route_26c     top     5_route   n/a       n/a       n/a       n/a          106-118  n/a      n/a         n/a
+top_route_26      top     6_finish  +33.4     0         +4.4      n/a          0        95,398   n/a         n/a
+top_signoff_07    top     6_finish  +38.9     0         +5.6      n/a          0        95,180   n/a         n/a
+top_signoff_08    top     6_finish  +41.0     0         +5.4      n/a          0        95,398   n/a         n/a
+top_power_02b     top     6_finish  -0.5      -0.7      +5.2      n/a          0        98,486   n/a         n/a
+top_power_02d     top     6_finish  +5.9      0         +4.9      n/a          0        94,916   n/a         n/a
+top_power_02e     top     6_finish  +15.2     0         +5.1      n/a          0        93,386   n/a         n/a
+top_power_02g     top     6_finish  -31.0     -533.6    +4.9      n/a          0        94,291   n/a         n/a
+top_power_02h     top     6_finish  +37.2     0         +4.9      n/a          0        95,883   n/a         n/a
+top_signoff_09    top     6_finish  +24.0     0         +4.5      n/a          0        93,386   n/a         n/a
+top_signoff_10    top     6_finish  +36.7     0         +3.3      n/a          0        95,883   n/a         n/a
+top_route_27a     top     6_finish  -4.7      -5.7      +5.0      n/a          0        99,821   n/a         n/a
+top_route_27b     top     6_finish  +30.9     0         +4.4      n/a          0        103,147  123,036     90%
+top_route_27c     top     6_finish  +22.6     0         +4.8      n/a          0        104,812  123,401     90%
+================  ======  ========  ========  ========  ========  ===========  =======  =======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
 on extracted wires) are recorded in ``top_route_09.rst``, and run 14, the
@@ -204,3 +209,6 @@ slice_signoff_09, slack from sign-off), whose slice pins had moved, is
 recorded in ``top_signoff_09.rst``. The one ``make signoff`` of release 1.5
 (top_signoff_10, with slice_signoff_10, slack from sign-off) is recorded in
 ``top_signoff_10.rst``.
+The layouts of the three RTL mends (slice runs 27a and 27c, top runs 27a to
+27c, with the flow's slack) are recorded in ``top_route_27.rst``; slice run
+27b repeated 27a's slice exactly and has no row.
