@@ -11,10 +11,21 @@ foreach corner {slow fast} {
 read_constraints_again
 # Setup of the static scan controls is left out, as in the routing stage.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+# A level's own targets for the setup repair beyond its constraints (the
+# top: its slices' input budgets), taken off again before the hold repair and
+# the stage's reports
+set budgets flow/$::env(LEVEL)/5_eco_budgets.tcl
+if {[file exists $budgets]} {
+  source $budgets
+  repair_budgets_apply
+}
 set before_setup [worst_slack -max]
 set before_hold [worst_slack -min]
 set eco_lines [list [format "eco_before_setup_worst_slack_ps %.1f" $before_setup] \
   [format "eco_before_hold_worst_slack_ps %.1f" $before_hold]]
+if {[file exists $budgets] && [set budget_margin [repair_budgets_margin]] ne ""} {
+  lappend eco_lines [format "eco_before_budget_worst_margin_ps %.1f" $budget_margin]
+}
 
 # The routed database passes through unchanged when it meets timing with the
 # repair margin and has a clean route, or when its route has so many
@@ -31,13 +42,13 @@ if {($timing_met && $route_violations == 0) || $route_violations > 50} {
   lappend eco_lines "eco_changed_cells 0"
 } else {
   # Repairs and their routes
-  # Unchanged cells are locked, so that only new and resized cells move.
+  # Unchanged cells are locked, so that only new and resized cells move. A
+  # locked cell is never resized, so the setup repair runs before the lock.
   set block [ord::get_db_block]
-  set locked {}
+  set placed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      dict set placed [$inst getName] [[$inst getMaster] getName]
     }
   }
   set cells_before [llength [$block getInsts]]
@@ -46,6 +57,24 @@ if {($timing_met && $route_violations == 0) || $route_violations > 50} {
     source flow/$::env(LEVEL)/5_eco_skew.tcl
   }
   repair_timing -setup -setup_margin $margin -skip_last_gasp
+  # The level's own targets bind the setup repair only: hold repair weighs
+  # each buffer against the setup slack that the constraints give.
+  if {[file exists $budgets]} {
+    repair_budgets_remove
+  }
+  set locked {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    if {[dict get $placed $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  lappend eco_lines "eco_resized_cells $resized"
   repair_timing -hold -hold_margin $margin
   detailed_placement
   foreach inst $locked {
@@ -67,6 +96,17 @@ if {($timing_met && $route_violations == 0) || $route_violations > 50} {
   }
   read_constraints_again
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# The level's own targets as the layout now meets them
+if {[file exists $budgets]} {
+  repair_budgets_remove
+  repair_budgets_apply
+  set budget_margin [repair_budgets_margin]
+  if {$budget_margin ne ""} {
+    lappend eco_lines [format "eco_budget_worst_margin_ps %.1f" $budget_margin]
+  }
+  repair_budgets_remove
 }
 
 # Routing figures

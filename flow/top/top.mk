@@ -29,3 +29,8 @@ top-congestion: build/stlb_top/3_place_congestion.png
 # The slice's own layout goes into the top's GDS
 SLICE_GDS ?= build/stlb_slice/6_finish.gds
 top_GDS := $(SLICE_GDS)
+
+# The routed repair holds the slices' input budgets, read from the slice's
+# sign-off configuration as the flat timing check reads it
+top_4_cts_INPUTS := flow/top/block_insertion.tcl
+top_5_eco_INPUTS := flow/top/block_insertion.tcl signoff/stlb_slice.toml signoff/stlb_slice.limits.toml flow/flat/flat_timing.py
