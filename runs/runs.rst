@@ -115,6 +115,7 @@ top_signoff_10    top     6_finish  +36.7     0         +3.3      n/a          0
 top_route_27a     top     6_finish  -4.7      -5.7      +5.0      n/a          0        99,821   n/a         n/a
 top_route_27b     top     6_finish  +30.9     0         +4.4      n/a          0        103,147  123,036     90%
 top_route_27c     top     6_finish  +22.6     0         +4.8      n/a          0        104,812  123,401     90%
+top_route_28      top     6_finish  +22.6     0         +4.8      n/a          0        104,812  123,401     90%
 ================  ======  ========  ========  ========  ========  ===========  =======  =======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
@@ -212,3 +213,6 @@ recorded in ``top_signoff_09.rst``. The one ``make signoff`` of release 1.5
 The layouts of the three RTL mends (slice runs 27a and 27c, top runs 27a to
 27c, with the flow's slack) are recorded in ``top_route_27.rst``; slice run
 27b repeated 27a's slice exactly and has no row.
+The routed ECO that holds the slices' input budgets (top_route_28, the
+flow's slack, on 27c's databases up to the route) is recorded in
+``top_route_28.rst``.
