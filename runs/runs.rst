@@ -54,6 +54,7 @@ slice_signoff_09  slice   6_finish  +18.8     0         +8.9      n/a          0
 slice_signoff_10  slice   6_finish  +24.3     0         +9.1      n/a          0        56,725   n/a         73%
 slice_route_27a   slice   6_finish  +1.0      0         +11.6     n/a          0        62,767   18,239      75%
 slice_route_27c   slice   6_finish  +8.0      0         +10.9     n/a          0        56,051   17,666      72%
+slice_signoff_11  slice   6_finish  +8.6      0         +10.8     n/a          0        56,051   n/a         72%
 top_place_01a     top     3_place   -25.7     -37       -9.6      n/a          n/a      n/a      116,443     85%
 top_place_01      top     3_place   +25.2     0         -9.5      peak 118%    n/a      n/a      116,554     85%
 top_place_02      top     3_place   -278.9    -32,974   -9.6      peak 120%    n/a      n/a      118,264     86%
@@ -116,6 +117,7 @@ top_route_27a     top     6_finish  -4.7      -5.7      +5.0      n/a          0
 top_route_27b     top     6_finish  +30.9     0         +4.4      n/a          0        103,147  123,036     90%
 top_route_27c     top     6_finish  +22.6     0         +4.8      n/a          0        104,812  123,401     90%
 top_route_28      top     6_finish  +22.6     0         +4.8      n/a          0        104,812  123,401     90%
+top_signoff_11    top     6_finish  +28.7     0         +5.3      n/a          0        104,812  n/a         n/a
 ================  ======  ========  ========  ========  ========  ===========  =======  =======  ==========  =====
 
 Top routes 09 to 13 (the group copies, the memories' clock taps and hold
@@ -215,4 +217,6 @@ The layouts of the three RTL mends (slice runs 27a and 27c, top runs 27a to
 27b repeated 27a's slice exactly and has no row.
 The routed ECO that holds the slices' input budgets (top_route_28, the
 flow's slack, on 27c's databases up to the route) is recorded in
-``top_route_28.rst``.
+``top_route_28.rst``. The one ``make signoff`` of release 1.6
+(top_signoff_11, with slice_signoff_11, slack from sign-off) is recorded in
+``top_signoff_11.rst``.
