@@ -10,8 +10,8 @@ below. What the ports do is in the *Naas-STLB interface specification*, and
 why the block is built this way is in the *Naas-STLB design specification*.
 
 Unless a row names another run, every figure here comes from the layouts of
-release 1.5 (commit 0533895), built and signed off whole in one ``make
-signoff`` in a clean clone (slice_signoff_10 and top_signoff_10), with the
+release 1.6 (commit 06bde61), built and signed off whole in one ``make
+signoff`` in a clean clone (slice_signoff_11 and top_signoff_11), with the
 flat checks on the same layouts. The open items are
 listed at the end.
 
@@ -175,29 +175,29 @@ out of the chip's budget, not the block's.
    =================  =====================================  ================
    Figure             Value                                  Run
    =================  =====================================  ================
-   Slice power, TT    88.4 mW (``test=workload`` activity)   slice_signoff_10
-   Slice drop         1.77 mV, 0.25% (limit 0.5%)            slice_signoff_10
-   Block power, TT    411.4 mW (``test=workload`` activity)  top_signoff_10
-   Top drop           15.2 mV, 2.17% (limit 2.5%)            top_signoff_10
+   Slice power, TT    88.8 mW (``test=workload`` activity)   slice_signoff_11
+   Slice drop         2.66 mV, 0.38% (limit 0.5%)            slice_signoff_11
+   Block power, TT    417.2 mW (``test=workload`` activity)  top_signoff_11
+   Top drop           15.3 mV, 2.18% (limit 2.5%)            top_signoff_11
    =================  =====================================  ================
 
-.. table:: Power by group at TT on the workload (mW, ``make power-table`` in top_signoff_10)
+.. table:: Power by group at TT on the workload (mW, ``make power-table`` in top_signoff_11)
 
    ===========================  ==========  ============
    Group                        Each slice  Top's own
    ===========================  ==========  ============
-   memories, Liberty            47.61       5.60
+   memories, Liberty            47.52       5.60
    memories, estimate           20.40       16.00
-   clock tree buffers           8.64        12.44
-   clock gates                  1.62        1.90
-   flops and latches            6.38        8.70
-   repeaters and inverters      2.02        11.52
-   other logic                  1.71        1.79
-   total                        88.37       57.93
+   clock tree buffers           9.20        14.60
+   clock gates                  1.62        1.95
+   flops and latches            6.40        9.45
+   repeaters and inverters      1.91        12.50
+   other logic                  1.76        1.93
+   total                        88.80       62.02
    ===========================  ==========  ============
 
-The block's 411.4 mW are the top's own 57.93 mW and four slices of 88.37 mW.
-The memories hold 96% of each slice's leakage and 85% of the top's. Every
+The block's 417.2 mW are the top's own 62.02 mW and four slices of 88.80 mW.
+The memories hold 96% of each slice's leakage and 83% of the top's. Every
 memory's clock passes a clock gate enabled by its chip enable, so a memory
 draws its access energy only in the cycles in which it is read or written:
 the workload enables the top's reverse-index ways only during the sweep
@@ -208,8 +208,8 @@ memories when they are enabled in every cycle.
 
 The power figures are estimates, because the SRAM models give their power
 only as the specification's figures. The top's drop is within its share, and
-with the slice's own 0.25% the worst rail drops 2.42% of the 3%. Taken against
-the slow corner's 0.63 V, the top's 15.2 mV would be 2.41%, within its share;
+with the slice's own 0.38% the worst rail drops 2.56% of the 3%. Taken against
+the slow corner's 0.63 V, the top's 15.3 mV would be 2.43%, within its share;
 no drop was computed at SS.
 
 Clock
@@ -221,22 +221,22 @@ registers and memories. The port budgets count from the mean clock arrival at
 the top's registers, so the chip should balance the clocks of the cores' L1
 TLBs and of the walker against that arrival, not against the ``clk`` pin.
 
-.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_signoff_10)
+.. table:: Clock arrival from the ``clk`` pin (ps, mean of early and late, flat, top_signoff_11)
 
    =======================  ======================  ======================
    Sinks                    SS: min, mean, max      FF: min, mean, max
    =======================  ======================  ======================
-   top registers            408.4, 427.5, 460.6     250.2, 261.6, 278.8
-   all sinks                399.5, 433.9, 468.9     250.2, 267.2, 288.9
+   top registers            440.3, 468.5, 492.6     267.4, 283.8, 299.3
+   all sinks                425.1, 462.9, 493.9     263.9, 282.9, 302.9
    =======================  ======================  ======================
 
 For example, a core's L1 TLB register that talks to ``core0_req_data``
-should see its clock edge about 428 ps (SS) after the edge at the block's
+should see its clock edge about 469 ps (SS) after the edge at the block's
 ``clk`` pin. The Liberty views carry this latency as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (at zero
 input slew, derates included), so a chip timing run with the views sees it;
 the views' figures were not compared with this table. The skew over every
-sink is 69.4 ps at SS and 38.7 ps at FF, inside the specification's 120 ps.
+sink is 68.8 ps at SS and 39.0 ps at FF, inside the specification's 120 ps.
 Per slice and per memory group the figures are in Budgets.
 
 Each memory, the top's 16 and each slice's 17, is clocked through a clock
@@ -296,15 +296,15 @@ The block has 40 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Bits
 ``8k`` to ``8k+7`` carry slice ``k``'s chains, through one top register on the
 way in and one on the way out, and bits 32 to 39 carry the top's own chains.
 Shift runs at 100 MHz (``clk`` at 10.0 ns), so the longest chain loads in
-23.4 us.
+24.3 us.
 
-.. table:: Scan chains (scan check of the ``make signoff`` run of top_signoff_10)
+.. table:: Scan chains (scan check of the ``make signoff`` run of top_signoff_11)
 
    ===========  ===========================  =====================
    Bits         Chains                       Flops a chain
    ===========  ===========================  =====================
    0 to 31      slices 0 to 3, 8 each        1,316 or 1,317
-   32 to 39     the top's own                2,341 or 2,342
+   32 to 39     the top's own                2,427 or 2,428
    ===========  ===========================  =====================
 
 .. table:: Test pins and modes
@@ -399,41 +399,42 @@ most groups, and from the flat timing of top_route_24 for ``lookup_ready``,
 maintenance commands keep 450 ps, because the slice's command decode needs
 the rest; the top keeps the east slices' maintenance registers and an east
 copy of the injection mask beside those slices. The design specification,
-section Slice ports, derives them. The flat check of release 1.5
-(top_signoff_10) finds every flat path met (setup +37.2 ps, hold +4.9 ps in
-``func`` and +4.8 ps in ``shift`` and ``capture`` at FF), and two slice pins
-over their budget on the top's side, for setup at SS:
-``u_slice0/lookup_ready[0]`` by 27.0 ps and ``u_slice3/event_corrected[0]``
-by 5.9 ps (see Open items). Every other pin of every
-instance is within its budget, for setup at SS and hold at FF.
+section Slice ports, derives them. The flat check of release 1.6
+(top_signoff_11) finds every flat path met (setup +22.6 ps, hold +4.8 ps in
+``func`` and +4.4 ps in ``shift`` and ``capture`` at FF), and every pin of
+every instance within its budget, for setup at SS and hold at FF. The
+closest are ``u_slice1/lookup_ready[0]``, an output, by 2.2 ps and
+``u_slice1/lookup_data[46]`` by 9.3 ps. The top's routed repair holds each
+slice input to its budget, as a required time at the slice's mean register
+arrival plus the budget; outputs and hold budgets are met without it.
 
 Clock
 ~~~~~
 
-.. table:: Clock arrival per group (ps, mean of early and late, flat, top_signoff_10)
+.. table:: Clock arrival per group (ps, mean of early and late, flat, top_signoff_11)
 
    =========================  ===========  =====================  =====================
    Group                      Clock pin    SS: min, max, skew     FF: min, max, skew
    =========================  ===========  =====================  =====================
-   ``u_slice0``               215.9        399.5, 463.6, 64.0     251.7, 286.2, 34.5
-   ``u_slice0`` memories                   399.5, 420.4, 20.9     251.7, 270.5, 18.8
-   ``u_slice1``               219.1        404.8, 468.9, 64.0     254.4, 288.9, 34.5
-   ``u_slice1`` memories                   404.8, 425.7, 20.9     254.4, 273.1, 18.8
-   ``u_slice2``               216.8        400.5, 464.5, 64.0     252.4, 286.9, 34.5
-   ``u_slice2`` memories                   400.5, 421.3, 20.9     252.4, 271.2, 18.8
-   ``u_slice3``               219.2        404.7, 468.7, 64.0     254.3, 288.8, 34.5
-   ``u_slice3`` memories                   404.7, 425.5, 20.9     254.3, 273.1, 18.8
-   top registers                           408.4, 460.6, 52.2     250.2, 278.8, 28.6
-   top memories                            410.0, 446.3, 36.3     250.8, 274.3, 23.5
-   whole block                             399.5, 468.9, 69.4     250.2, 288.9, 38.7
+   ``u_slice0``               244.0        430.9, 493.9, 63.0     266.4, 302.9, 36.5
+   ``u_slice0`` memories                   430.9, 447.8, 16.9     266.4, 280.1, 13.8
+   ``u_slice1``               235.8        425.1, 488.0, 63.0     263.9, 300.4, 36.5
+   ``u_slice1`` memories                   425.1, 441.9, 16.9     263.9, 277.7, 13.8
+   ``u_slice2``               241.9        429.7, 492.7, 63.0     265.2, 301.8, 36.5
+   ``u_slice2`` memories                   429.7, 446.6, 16.9     265.2, 279.0, 13.8
+   ``u_slice3``               234.8        426.2, 489.2, 63.0     264.7, 301.2, 36.5
+   ``u_slice3`` memories                   426.2, 443.1, 16.9     264.7, 278.5, 13.8
+   top registers                           440.3, 492.6, 52.3     267.4, 299.3, 31.9
+   top memories                            460.6, 473.9, 13.4     278.4, 288.0, 9.7
+   whole block                             425.1, 493.9, 68.8     263.9, 302.9, 39.0
    =========================  ===========  =====================  =====================
 
 The clock pin column is the slice's ``clk`` pin at SS. The top delays each
 slice's pin so that the middle of the slice's own window, read from its
 timing view, meets the middle of the top registers' window. Inside a slice
-the memories come first and the latest registers 64.0 ps later, which is
-most of the block's skew. The pins lie 3.3 ps apart. The insertion delay of
-the whole block is 468.9 ps at SS against the limit of 640 ps.
+the memories come first and the latest registers 63.0 ps later, which is
+most of the block's skew. The pins lie 9.2 ps apart. The insertion delay of
+the whole block is 493.9 ps at SS against the limit of 640 ps.
 
 IR drop
 ~~~~~~~
@@ -443,32 +444,33 @@ IR drop
    ===============================================  ==============  ============================  ================
    Share                                            Limit           Measured                      Run
    ===============================================  ==============  ============================  ================
-   top grid, M9 feed points to slice M6 pins        2.5%            15.2 mV, 2.17% at TT          top_signoff_10
+   top grid, M9 feed points to slice M6 pins        2.5%            15.3 mV, 2.18% at TT          top_signoff_11
    and band cells
-   slice grid, M6 pins to cells and macros          0.5%            1.77 mV, 0.25% at TT          slice_signoff_10
+   slice grid, M6 pins to cells and macros          0.5%            2.66 mV, 0.38% at TT          slice_signoff_11
    ===============================================  ==============  ============================  ================
 
 Open items
 ----------
 
 Both levels pass the sign-off command whole in one ``make signoff``
-(slice_signoff_10 and top_signoff_10). One item stands in
-``signoff/pending``:
-
-* Two slice pins are over their group's budget on the top's side in the flat
-  check, ``u_slice0/lookup_ready[0]`` by 27.0 ps and
-  ``u_slice3/event_corrected[0]`` by 5.9 ps at SS (``flat_timing``), while every flat path meets. The top's
-  repair times each slice by its real arcs, not by its budgets, so a top path
-  through a slice pin may take the time that the slice leaves. For the chip
-  this changes nothing at the block's ports; it matters only if a slice is
-  rebuilt to use its whole budget.
+(slice_signoff_11 and top_signoff_11), and nothing stands in
+``signoff/pending``.
 
 Weaknesses that no check fails on:
 
-* Hold margin. Flat hold at FF is +4.9 ps in ``func`` and +4.8 ps in the
-  test modes, and the top's own +3.3 ps, so a
+* Hold margin. Flat hold at FF is +4.8 ps in ``func`` and +4.4 ps in the
+  test modes, and the top's own +5.3 ps, so a
   change to either level's tree or to the slice's hold repair can take it
   below zero.
+* Setup margin of the slice, +8.6 ps, on a path from ``scan_in[1]`` to a
+  scan flop's scan input that the functional mode times too.
+* Slice output budgets. The top's routed repair holds the slices' input
+  budgets but not their output budgets; ``u_slice1/lookup_ready[0]`` is
+  within its budget by 2.2 ps.
+* The top's mutant draw has six survivors with no test (28, 29, 97, 98 and
+  100 in the answer ages and marks of the response buffers and queues, 108
+  in the fill table), besides survivor 1, which breaks no rule of the
+  specification, and survivor 27, proved to change no output.
 
 Known limits of the hand-off itself:
 
